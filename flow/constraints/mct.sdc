@@ -33,6 +33,11 @@ set_timing_derate -late 1.05 -net_delay
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
 
+# Derate the macros' setup and hold checks by 10% as well, each toward the harder side: the early derate scales
+# the hold check (50 ps becomes 55 ps) and the late one the setup check.
+set_timing_derate -early 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells {*/fakeram_256x128 */fakeregfile_32x46}]
+
 # Ingress, west edge
 set outside [at_mean_arrival core_clk]
 set_input_delay {*}$outside -min 0 [get_ports {in_tdata[*] in_tvalid in_tlast}]
