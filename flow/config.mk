@@ -63,11 +63,18 @@ export TAP_DISTANCE = 25
 
 # Scan
 export SCAN_CHAINS = 8
+# Width of the fast-corner arrival bands that the tree stage walks each chain in, in ps
+export SCAN_ARRIVAL_BAND = 4
 
 # Timing repair
-# Hold is repaired to the same margin after the tree, at global route and on the routed database, so that the
-# margin is still there after extraction.
-export HOLD_MARGIN = 15
+# Hold targets beyond the sign-off check in ps, one a repair stage. Each covers the worst loss per endpoint near
+# the target that r17 showed after that stage: 8.7 ps from global-route estimates to extraction (scan links), and
+# 7.4 ps when the ECO stage routed nets again (memory inputs). The tree stage takes the global route's target.
+export HOLD_MARGIN_TREE = 9
+export HOLD_MARGIN_ROUTE = 9
+export HOLD_MARGIN_ECO = 8
+# Delay cells that hold repair may use, which the stock list bars; they have the most delay per area
+export HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L
 
 # Routing
 export MIN_ROUTING_LAYER = M2

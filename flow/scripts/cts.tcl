@@ -255,11 +255,14 @@ proc summarize_arrivals {label channel} {
 file delete $reports/cts_clock.txt
 report_clock_arrivals "after the tree"
 
-# Order each scan chain by clock arrival. The flip-flops of a chain are grouped by leaf net, the groups follow
-# one another from the latest fast-corner arrival to the earliest, and each group is walked from the nearest
-# flip-flop. A scan link then stays within one leaf net or runs from a later clock to an earlier one, so shift
-# needs no hold buffer on it; the 10 ns shift period covers the longer wires.
+# Order each scan chain by clock arrival and place. The flip-flops of a chain are cut into bands of
+# SCAN_ARRIVAL_BAND ps of fast-corner arrival, the bands follow one another from the latest arrival to the
+# earliest, and each band is walked from the flip-flop nearest the last one placed. A link inside a band runs to
+# a clock at most one band later, which direct links at FF absorb (15 to 18 ps of hold slack in r17), and a link
+# between bands runs to an earlier clock, so shift needs no hold buffer on either. Walking a band as a whole,
+# rather than one leaf net after another, keeps each link beside its flip-flops instead of hopping across the die.
 set fast_arrivals [clock_arrivals fast]
+set band_width $::env(SCAN_ARRIVAL_BAND)
 set chain_file $::env(FLOW_BUILD)/scan_chains.txt
 set channel [open $chain_file]
 set chains {}
@@ -269,32 +272,49 @@ foreach line [split [read $channel] "\n"] {
   }
 }
 close $channel
+
+# Sum the Manhattan length of the chains' links in um
+proc chain_length {flops} {
+  set length 0
+  lassign [[lindex $flops 0] getLocation] x y
+  foreach inst [lrange $flops 1 end] {
+    lassign [$inst getLocation] fx fy
+    incr length [expr {abs($fx - $x) + abs($fy - $y)}]
+    set x $fx
+    set y $fy
+  }
+  return $length
+}
+
 set table [open $::env(FLOW_BUILD)/scan_chains_cts.txt w]
 puts $table "# chain position instance inverted"
-set cross_links 0
+set length_before 0
+set length_after 0
+set bands_total 0
 dict for {chain flops} $chains {
   set head [[[lindex $flops 0] findITerm SI] getNet]
   set tail [[[lindex $flops end] findITerm QN] getNet]
+  incr length_before [chain_length $flops]
 
-  # Group by leaf net, latest arrival first
-  set groups {}
+  # Cut into arrival bands, latest first
+  set latest ""
   foreach inst $flops {
-    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
-  }
-  set ranked {}
-  dict for {leaf members} $groups {
-    set sum 0.0
-    foreach inst $members {
-      set sum [expr {$sum + [dict get $fast_arrivals [string map {\\ ""} [$inst getName]/CLK]]}]
+    set arrival [dict get $fast_arrivals [string map {\\ ""} [$inst getName]/CLK]]
+    dict set arrivals_of $inst $arrival
+    if {$latest eq "" || $arrival > $latest} {
+      set latest $arrival
     }
-    lappend ranked [list [expr {$sum / [llength $members]}] $leaf]
+  }
+  set bands {}
+  foreach inst $flops {
+    dict lappend bands [expr {int(($latest - [dict get $arrivals_of $inst]) / $band_width)}] $inst
   }
 
-  # Walk each group from the flip-flop nearest the last one placed
+  # Walk each band from the flip-flop nearest the last one placed
   lassign [[lindex $flops 0] getLocation] x y
   set order {}
-  foreach entry [lsort -real -decreasing -index 0 $ranked] {
-    set left [dict get $groups [lindex $entry 1]]
+  foreach band [lsort -integer [dict keys $bands]] {
+    set left [dict get $bands $band]
     while {[llength $left]} {
       set best 0
       set distance -1
@@ -312,7 +332,8 @@ dict for {chain flops} $chains {
       lassign [$inst getLocation] x y
     }
   }
-  set cross_links [expr {$cross_links + [llength $ranked] - 1}]
+  incr bands_total [dict size $bands]
+  incr length_after [chain_length $order]
 
   # Connect SI to the previous QN, and scan_out to the new last QN
   set net $head
@@ -349,16 +370,18 @@ dict for {chain flops} $chains {
       error "cts: chain $chain ends on [$tail getName], which reaches scan_out $moved times"
     }
   }
-  puts "cts: chain $chain of [llength $order] flip-flops in [llength $ranked] leaf groups"
+  puts "cts: chain $chain of [llength $order] flip-flops in [dict size $bands] arrival bands"
 }
 close $table
-puts "cts: $cross_links scan links between leaf groups, each from a later clock to an earlier one"
+set dbu [$block getDbUnitsPerMicron]
+puts [format "cts: scan links %.0f um long in placement order, %.0f um in arrival bands of %s ps, %d bands in all" \
+  [expr {double($length_before) / $dbu}] [expr {double($length_after) / $dbu}] $band_width $bands_total]
 estimate_parasitics -placement
 report_slack cts
 
 # Repair setup, then hold with a margin, at both corners on the propagated tree
 repair_timing -setup -repair_tns 100 -setup_margin 10 -verbose
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -verbose
+repair_hold $::env(HOLD_MARGIN_TREE)
 
 # Legalize the repair
 detailed_placement

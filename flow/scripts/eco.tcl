@@ -19,7 +19,7 @@ proc record_slack {label} {
       set line [format "eco: %s %s %s wns %.1f tns %.1f ps" $label $scene $check $worst $total]
       puts $line
       puts $channel $line
-      if {($side eq "max" && $worst < 0) || ($side eq "min" && $worst < $::env(HOLD_MARGIN))} {
+      if {($side eq "max" && $worst < 0) || ($side eq "min" && $worst < $::env(HOLD_MARGIN_ECO))} {
         set failing 1
       }
     }
@@ -61,14 +61,10 @@ if {$failing} {
   }
 
   # Repair on the extracted parasitics; a changed net is estimated from its placement
-  # Repair slew with 20% to spare: every signal net is routed again below, and in r16 the rerouted scan enable
-  # of one lane pair reached 363 ps at its 49 flip-flops against the 320 ps limit.
   est::set_parasitics_src placement
   repair_design -slew_margin 20
   repair_timing -setup -repair_tns 100 -setup_margin 5 -verbose
-  # Repair hold 3 ps beyond the flow's margin, since routing every signal net again took 3.2 ps of hold at FF
-  # from the repaired margin in r15. A 5 ps allowance kept 15.7 ps at FF in r16 but took 3,798 hold buffers.
-  repair_timing -hold -hold_margin [expr {$::env(HOLD_MARGIN) + 3}] -verbose
+  repair_hold $::env(HOLD_MARGIN_ECO)
 
   # Legalize only new and resized cells: lock the others around detailed placement
   set locked {}
@@ -87,12 +83,74 @@ if {$failing} {
   }
   check_placement -verbose
 
-  # Attach the clock nets' wires again where their pins, cells and places are unchanged, and destroy every other
-  # wire. Kept signal wires ran over the places of new cells and left shorts and pins without access points
-  # (DRT-1231) that the router could not clear, so every signal net is routed again along fresh global routes,
-  # while the clock tree keeps its routed wires and delays.
+  # Bin the outlines of new, resized and moved cells, widened by one M2 pitch, on a 2 um grid
+  set dbu [$block getDbUnitsPerMicron]
+  set bin [expr {2 * $dbu}]
+  set halo [expr {round(0.036 * $dbu)}]
+  set outlines {}
+  set new_cells 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $cells $name]} {
+      lassign [dict get $cells $name] master x y
+      if {$master eq [[$inst getMaster] getName] && [list $x $y] eq [$inst getLocation]} continue
+    }
+    incr new_cells
+    set box [$inst getBBox]
+    set outline [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+    for {set column [expr {[lindex $outline 0] / $bin}]} {$column <= [lindex $outline 2] / $bin} {incr column} {
+      for {set row [expr {[lindex $outline 1] / $bin}]} {$row <= [lindex $outline 3] / $bin} {incr row} {
+        dict lappend outlines $column,$row $outline
+      }
+    }
+  }
+
+  # Return 1 when a wire has a shape on M1 to M3, or a via from them, over one of the binned outlines
+  proc wire_meets_cells {wire} {
+    upvar #0 outlines outlines bin bin
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [$path_shape cget -shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL"} {
+            set via [$shape getVia]
+          }
+          set layer [[$via getBottomLayer] getName]
+        } else {
+          set layer [[$path_shape cget -layer] getName]
+        }
+        if {$layer ni {M1 M2 M3}} continue
+        set x0 [$shape xMin]
+        set y0 [$shape yMin]
+        set x1 [$shape xMax]
+        set y1 [$shape yMax]
+        for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+          for {set row [expr {$y0 / $bin}]} {$row <= $y1 / $bin} {incr row} {
+            if {![dict exists $outlines $column,$row]} continue
+            foreach outline [dict get $outlines $column,$row] {
+              lassign $outline ox0 oy0 ox1 oy1
+              if {$x0 < $ox1 && $ox0 < $x1 && $y0 < $oy1 && $oy0 < $y1} {
+                return 1
+              }
+            }
+          }
+        }
+      }
+    }
+    return 0
+  }
+
+  # Attach every wire again, and destroy those of nets whose pins, cells or places changed and of nets that run
+  # over a new or changed cell. Only those nets are routed again, so the rest keep the extracted delays that the
+  # repair saw. Kept wires over the places of new cells had left shorts and pins without access points in r15.
   set kept 0
   set touched 0
+  set crossing 0
   dict for {name wire} $wires {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -100,7 +158,7 @@ if {$failing} {
       continue
     }
     $wire attach $net
-    set changed [expr {[$net getSigType] ne "CLOCK" || [dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
+    set changed [expr {[dict get $pins $name] ne [lsort [lmap iterm [$net getITerms] {$iterm getName}]]}]
     if {!$changed} {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
@@ -110,6 +168,10 @@ if {$failing} {
           break
         }
       }
+    }
+    if {!$changed && [wire_meets_cells $wire]} {
+      set changed 1
+      incr crossing
     }
     if {$changed} {
       odb::dbWire_destroy $wire
@@ -124,38 +186,71 @@ if {$failing} {
       incr added
     }
   }
-  puts "eco: keeping the wires of $kept clock nets, rerouting $touched nets and $added new nets"
+  puts "eco: $new_cells new or changed cells; keeping the wires of $kept nets, rerouting $touched nets ($crossing of them over a new or changed cell) and $added new nets"
 
-  # Route globally with the global-route stage's layers, then the changed nets in detail, then fill again
+  # Route globally with the global-route stage's layers, then the nets without wires in detail
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
   set_global_routing_layer_adjustment M2 0.45
   set_global_routing_layer_adjustment M3 0.35
   set_global_routing_layer_adjustment M4 0.25
   set_global_routing_layer_adjustment M5-M7 0.15
 
+  # Destroy the wire of a net that the router names, so that the next attempt routes it afresh
+  proc reroute_net {pin_or_net reason} {
+    set block [ord::get_db_block]
+    set net [$block findNet $pin_or_net]
+    if {$net eq "NULL"} {
+      set inst [$block findInst [file dirname $pin_or_net]]
+      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin_or_net]]}]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "eco: no net at $pin_or_net, which $reason"
+      }
+      set net [$iterm getNet]
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco: routing [$net getName] again, since $pin_or_net $reason"
+  }
+
   # A kept wire that the router rips up can find its pin without an access point next to a new cell
-  # (DRT-1231). Destroy that net's wire, so that it is routed afresh, and route again.
+  # (DRT-1231), and a kept wire can end in a violation that the router does not clear. Destroy the wires of
+  # the nets named, and route again.
   for {set attempt 1} {1} {incr attempt} {
     global_route -congestion_iterations 30 -congestion_report_file $reports/congestion_eco.rpt
     utl::teeStringBegin
     set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
     set log [utl::teeStringEnd]
-    if {!$failed} break
-    set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
-    if {$attempt == 5 || ![llength $blocked]} {
-      error "eco: detailed routing stopped: $message"
+    if {$failed} {
+      set blocked [regexp -all -inline {Pin (\S+) does not have access point} $log]
+      if {$attempt == 5 || ![llength $blocked]} {
+        error "eco: detailed routing stopped: $message"
+      }
+      foreach {line pin} $blocked {
+        reroute_net $pin "had no access point"
+      }
+      continue
     }
-    foreach {line pin} $blocked {
-      set inst [$block findInst [file dirname $pin]]
-      set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [file tail $pin]]}]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-        error "eco: no net at $pin, which has no access point"
+    if {[detailed_route_num_drvs] == 0} break
+    set sources {}
+    set channel [open $reports/eco_drc.rpt]
+    foreach line [split [read $channel] "\n"] {
+      if {[regexp {^\s*srcs:\s*(.*)$} $line -> names]} {
+        foreach name $names {
+          regsub {^net:} $name {} name
+          if {[$block findNet $name] ne "NULL"} {
+            dict set sources $name 1
+          }
+        }
       }
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco: routing again without the wire of [$net getName], whose pin $pin had no access point"
+    }
+    close $channel
+    if {$attempt == 5 || ![dict size $sources]} {
+      break
+    }
+    puts "eco: [detailed_route_num_drvs] routing violations on [dict size $sources] nets, attempt $attempt"
+    foreach name [dict keys $sources] {
+      reroute_net $name "is in a routing violation"
     }
   }
   set violations [detailed_route_num_drvs]

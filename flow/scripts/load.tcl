@@ -129,6 +129,18 @@ proc check_macros {} {
   }
 }
 
+# Repair hold to a margin, with the delay cells that HOLD_DELAY_CELLS frees for this repair alone
+proc repair_hold {margin} {
+  set cells [string trim $::env(HOLD_DELAY_CELLS)]
+  if {$cells ne ""} {
+    unset_dont_use $cells
+  }
+  repair_timing -hold -hold_margin $margin -verbose
+  if {$cells ne ""} {
+    set_dont_use $cells
+  }
+}
+
 # Check macros and supplies, then write the stage's database
 proc save_stage {name {grid 0}} {
   check_macros
