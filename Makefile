@@ -38,6 +38,7 @@ include flow/route.mk
 include flow/handoff.mk
 include scripts/own_checks.mk
 include scripts/reports.mk
+include scripts/recovery_reports.mk
 
 .PHONY: test model cases bench mutants early early-ci fourstate signoff signoff-record signoff-release handoff clean
 

@@ -85,3 +85,37 @@ endpoints: $(FLOW_VARS)
 	@set -a; . $(FLOW_VARS); set +a; export ENDPOINT_ODB=$(ENDPOINT_ODB) ENDPOINT_PARASITICS=$(ENDPOINT_PARASITICS) \
 	  ENDPOINT_OUT=$(ENDPOINT_OUT); openroad -exit -no_init -threads $(REPORT_THREADS) scripts/endpoint_slack.tcl 2>&1 \
 	  | tee $(ENDPOINT_OUT:.txt=.log) | grep --line-buffered -e '^endpoints:' -e 'Error'; exit $${PIPESTATUS[0]}
+
+# Hold slack at FF per endpoint after each stage's repair, against the sign-off extraction, and the loss from
+# stage to stage; two sessions at a time, then the tables
+HOLD_STAGES_FLOW ?= $(FLOW_BUILD)
+HOLD_STAGES_SPEF ?= $(SIGNOFF_ROOT)/mct_1100/parasitics/FF.spef
+HOLD_STAGES_REPORT ?= $(dir $(patsubst %/,%,$(dir $(HOLD_STAGES_SPEF))))report.json
+HOLD_STAGES_OUT ?= $(REPORT_ROOT)/hold_stages.txt
+HOLD_STAGES_WORK ?= $(REPORT_ROOT)/hold_stages
+HOLD_STAGES_RUN ?= $(HOLD_STAGES_FLOW)
+HOLD_STAGES_THREADS ?= 2
+HOLD_STAGES_SESSIONS = eco,final global_route,detail_route cts,func shift
+.PHONY: hold-stages
+hold-stages:
+	@test -s $(HOLD_STAGES_FLOW)/vars.sh || { echo "holdstages: FAIL no flow settings $(HOLD_STAGES_FLOW)/vars.sh"; exit 1; }; \
+	set -a; . $(HOLD_STAGES_FLOW)/vars.sh; set +a; \
+	export CORE_CLK_PERIOD_PS=909 SDC_FILE=$(CURDIR)/flow/constraints/mct.sdc SCAN_SDC_FILE=$(CURDIR)/flow/constraints/scan.sdc \
+	  HOLD_STAGES_FLOW=$(HOLD_STAGES_FLOW) HOLD_STAGES_SPEF=$(HOLD_STAGES_SPEF) HOLD_STAGES_WORK=$(HOLD_STAGES_WORK); \
+	mkdir -p $(HOLD_STAGES_WORK)/logs; rm -f $(HOLD_STAGES_WORK)/*.tsv $(HOLD_STAGES_WORK)/*.txt; status=0; \
+	for batch in $(HOLD_STAGES_SESSIONS); do \
+	  for stage in $${batch//,/ }; do \
+	    echo "holdstages: session $$stage, log $(HOLD_STAGES_WORK)/logs/$$stage.log"; \
+	    HOLD_STAGE=$$stage openroad -exit -no_init -threads $(HOLD_STAGES_THREADS) scripts/hold_stages.tcl \
+	      > $(HOLD_STAGES_WORK)/logs/$$stage.log 2>&1 & \
+	  done; \
+	  for stage in $${batch//,/ }; do \
+	    wait -n || status=1; \
+	  done; \
+	  for stage in $${batch//,/ }; do \
+	    grep -h -e '^holdstages:' -e 'Error' $(HOLD_STAGES_WORK)/logs/$$stage.log; \
+	  done; \
+	done; \
+	[ $$status -eq 0 ] || { echo "holdstages: FAIL a session failed, logs in $(HOLD_STAGES_WORK)/logs"; exit 1; }; \
+	$(PYTHON) scripts/hold_stages.py --work $(HOLD_STAGES_WORK) --flow $(HOLD_STAGES_FLOW) --spef $(HOLD_STAGES_SPEF) \
+	  --report $(HOLD_STAGES_REPORT) --run $(HOLD_STAGES_RUN) --out $(HOLD_STAGES_OUT)
