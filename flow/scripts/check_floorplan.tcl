@@ -155,24 +155,51 @@ set supply_layers [lsort -unique $supply_layers]
 verdict routing_layers [expr {$::env(MAX_ROUTING_LAYER) eq "M7" && $::env(MIN_ROUTING_LAYER) eq "M2" && [llength $high_pins] == 0 && $supply_layers eq "M9"}] \
   "signals $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), [llength $high_pins] signal pins outside, supply pins on $supply_layers"
 
-# Scan chains: trace each from scan_in to scan_out through SI and QN, and through any buffers
+# Scan chains: trace each from scan_in to scan_out through SI and QN, and through any buffers. A QN net can
+# also drive functional buffers, so every buffer on it is followed, and the chain ends at the net it left.
 proc follow {net} {
-  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
-    set buffer "NULL"
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "SI"} {
-        return [list $net $iterm]
-      }
-      if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set buffer [$iterm getInst]
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach candidate $nets {
+      foreach iterm [$candidate getITerms] {
+        if {[[$iterm getMTerm] getName] eq "SI"} {
+          return [list $candidate $iterm]
+        }
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
       }
     }
-    if {$buffer eq "NULL"} {
-      return [list $net "NULL"]
-    }
-    set net [[$buffer findITerm Y] getNet]
+    set nets $next
   }
   return [list $net "NULL"]
+}
+
+# Return 1 when a net reaches a port, directly or through buffers
+proc reaches_port {net port} {
+  set nets [list $net]
+  for {set depth 0} {$depth < 32 && [llength $nets]} {incr depth} {
+    set next {}
+    foreach candidate $nets {
+      if {[$port getNet] eq $candidate} {
+        return 1
+      }
+      foreach iterm [$candidate getITerms] {
+        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  return 0
 }
 set lengths {}
 set broken {}
@@ -192,7 +219,7 @@ for {set chain 0} {$chain < $::env(SCAN_CHAINS)} {incr chain} {
     set net [[$flop findITerm QN] getNet]
   }
   set output [$block findBTerm "scan_out\[$chain\]"]
-  if {$net eq "NULL" || $output eq "NULL" || [$output getNet] ne $net || $length == 0} {
+  if {$net eq "NULL" || $output eq "NULL" || ![reaches_port $net $output] || $length == 0} {
     lappend broken $chain
   }
   lappend lengths $length
