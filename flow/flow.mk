@@ -4,8 +4,8 @@ FLOW_BUILD ?= build/flow
 FLOW_THREADS = 8
 FLOW_RESULTS = $(FLOW_BUILD)/results/asap7/mct/base
 FLOW_VARS = $(FLOW_BUILD)/vars.sh
-FLOW_STAMP = flow/scripts/stamp.sh
-FLOW_COMMON = flow/scripts/load.tcl flow/constraints/mct.sdc flow/constraints/scan.sdc $(FLOW_VARS)
+FLOW_STAMP = FLOW_BUILD=$(FLOW_BUILD) flow/scripts/stamp.sh
+FLOW_COMMON = flow/scripts/load.tcl flow/constraints/mct.sdc flow/constraints/scan.sdc
 RTL_FILES = rtl/files.f $(shell grep -v -e '^\s*\#' -e '^\s*$$' rtl/files.f 2>/dev/null)
 
 # ORFS runs synthesis; the platform overwrites DONT_USE_CELLS, so it comes from the command line
@@ -20,17 +20,26 @@ place: $(FLOW_BUILD)/detail_place.odb $(FLOW_BUILD)/reports/place.png
 ci-flow: $(FLOW_BUILD)/scan_stitch.odb
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) check-floorplan CHECK_ODB=$<
 
-# Flow settings as the stages see them
+# Flow settings as the stages see them. The settings and the stamps are made under make -n as well, and ORFS
+# writes the settings without the n flag, so that a dry run names the first stage whose inputs changed.
+FLOW_DRY_RUN = $(findstring n,$(firstword -$(MAKEFLAGS)))
+FLOW_VARS_MAKEFLAGS = $(if $(FLOW_DRY_RUN),MAKEFLAGS='$(subst n,,$(firstword $(MAKEFLAGS))) $(wordlist 2,$(words $(MAKEFLAGS)),$(MAKEFLAGS))')
 $(FLOW_VARS): FORCE
-	@mkdir -p $(FLOW_BUILD)
-	@$(ORFS) vars > /dev/null
-	@if ! cmp -s $(FLOW_BUILD)/objects/asap7/mct/base/vars.sh $@; then cp $(FLOW_BUILD)/objects/asap7/mct/base/vars.sh $@; fi
+	+@mkdir -p $(FLOW_BUILD)
+	+@$(FLOW_VARS_MAKEFLAGS) $(ORFS) vars > /dev/null
+	+@if ! cmp -s $(FLOW_BUILD)/objects/asap7/mct/base/vars.sh $@; then cp $(FLOW_BUILD)/objects/asap7/mct/base/vars.sh $@; fi
 
-# Synthesis
-$(FLOW_BUILD)/synth.hash: FORCE
-	@mkdir -p $(FLOW_BUILD)
-	@sed -n '1,/^# Floorplan/p' flow/config.mk > $(FLOW_BUILD)/synth.settings
-	@$(FLOW_STAMP) $@ $(RTL_FILES) $(FLOW_BUILD)/synth.settings flow/constraints/mct.sdc
+# Synthesis reads the settings that ORFS's synthesis scripts name and those that the design, macro, corner and
+# synthesis sections of the configuration set. ORFS's util.tcl and report_metrics.tcl stay out of the scan,
+# because they name the settings of every stage and would rerun synthesis on a placement setting.
+SYNTH_SCRIPTS = $(addprefix $(FLOW_HOME)/scripts/,synth.sh synth_canonicalize.tcl synth.tcl synth_preamble.tcl \
+  synth_stdcells.tcl synth_wrap_operators.tcl synth_odb.tcl load.tcl read_liberty.tcl abc_speed.script \
+  abc_speed_gia_only.script abc_area.script abc_retime.script)
+SYNTH_SETTINGS = $(shell sed -n '1,/^\# Floorplan/p' flow/config.mk \
+  | sed -nE 's/^\s*(override\s+)?(export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*[:?+]?=.*/\3/p')
+$(FLOW_BUILD)/synth.hash: $(FLOW_VARS) FORCE
+	+@$(FLOW_STAMP) --settings $(FLOW_VARS) --read "$(SYNTH_SETTINGS)" $@ $(RTL_FILES) flow/constraints/mct.sdc \
+	  $(SYNTH_SCRIPTS)
 
 $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.hash
 	@mkdir -p $(FLOW_BUILD)/logs
@@ -43,7 +52,7 @@ $(FLOW_BUILD)/synth.odb: $(FLOW_BUILD)/synth.hash
 # Floorplan and placement stages, each from the previous stage's database
 define flow_stage
 $(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(2).odb $(FLOW_VARS) FORCE
-	@$(FLOW_STAMP) $$@ flow/scripts/$(1).tcl $(FLOW_COMMON) $(FLOW_BUILD)/$(2).odb
+	+@$(FLOW_STAMP) --settings $(FLOW_VARS) $$@ flow/scripts/$(1).tcl $(FLOW_COMMON) $(FLOW_BUILD)/$(2).odb
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports

@@ -37,8 +37,9 @@ views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 
 # Stamp the database by content and never name it as a prerequisite, so that a change to the flow's inputs
 # cannot rebuild the signed-off database from here
-$(VIEWS_DIR)/views.hash: FORCE
-	@$(FLOW_STAMP) $@ $(VIEWS_ODB) flow/scripts/handoff.tcl flow/scripts/load.tcl $(FLOW_VARS)
+$(VIEWS_DIR)/views.hash: $(FLOW_VARS) FORCE
+	+@VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC= VIEWS_STEP=abstract $(FLOW_STAMP) --settings $(FLOW_VARS) \
+	  $@ $(VIEWS_ODB) flow/scripts/handoff.tcl flow/scripts/load.tcl
 
 # Abstract, netlist and extraction from the signed-off database
 $(VIEWS_DIR)/mct.lef: $(VIEWS_DIR)/views.hash

@@ -7,7 +7,7 @@ FINAL_DEF = $(FLOW_BUILD)/final.def
 ECO_ODB = $(FLOW_BUILD)/eco.odb
 ECO_GDS = $(FLOW_BUILD)/eco.gds
 ROUTE_THREADS = 6
-ROUTE_COMMON = flow/scripts/load.tcl flow/constraints/mct.sdc flow/constraints/scan.sdc $(FLOW_VARS)
+ROUTE_COMMON = flow/scripts/load.tcl flow/constraints/mct.sdc flow/constraints/scan.sdc
 
 .PHONY: cts route final eco picture
 
@@ -17,10 +17,10 @@ final: $(FINAL_ODB) $(FINAL_GDS)
 eco: $(ECO_ODB) $(ECO_GDS)
 picture: $(FLOW_BUILD)/reports/eco.png
 
-# Stages after placement, each from the previous stage's database
+# Stages after placement, each from the previous stage's database and the files of earlier stages that it reads
 define route_stage
 $(FLOW_BUILD)/$(1).hash: $(FLOW_BUILD)/$(2).odb $(FLOW_VARS) FORCE
-	@$(FLOW_STAMP) $$@ flow/scripts/$(1).tcl $(ROUTE_COMMON) $(FLOW_BUILD)/$(2).odb
+	+@$(FLOW_STAMP) --settings $(FLOW_VARS) $$@ flow/scripts/$(1).tcl $(ROUTE_COMMON) $(FLOW_BUILD)/$(2).odb $(3)
 
 $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	@mkdir -p $(FLOW_BUILD)/logs $(FLOW_BUILD)/reports
@@ -30,20 +30,22 @@ $(FLOW_BUILD)/$(1).odb: $(FLOW_BUILD)/$(1).hash
 	  || (grep -v -e read_liberty -e STA-1212 -e STA-1140 $(FLOW_BUILD)/logs/$(1).log | tail -30; exit 1)
 	@grep -h -e '^$(1):' -e '^cts:' -e '^clock:' -e '^eco:' $(FLOW_BUILD)/logs/$(1).log || true
 endef
-$(eval $(call route_stage,cts,detail_place))
+$(eval $(call route_stage,cts,detail_place,$(FLOW_BUILD)/scan_chains.txt))
 $(eval $(call route_stage,global_route,cts))
 $(eval $(call route_stage,detail_route,global_route))
 $(eval $(call route_stage,final,detail_route))
-$(eval $(call route_stage,eco,final))
+$(eval $(call route_stage,eco,final,$(FLOW_BUILD)/spef/final.spef))
 
 $(FINAL_DEF) $(FINAL_NETLIST): $(FINAL_ODB)
 $(FLOW_BUILD)/eco.def $(FLOW_BUILD)/eco.v: $(ECO_ODB)
 
-# KLayout technology with the kit's layer map; its LEF paths count from the DEF's folder
+# KLayout technology with the kit's layer map; its LEF paths count from the DEF's folder. Replace it only when
+# its content changes, so that settings that do not reach it stream no GDS again.
 $(FLOW_BUILD)/klayout.lyt: $(FLOW_VARS)
 	@set -a; . $(FLOW_VARS); set +a; \
-	  $$PYTHON_EXE $$UTILS_DIR/generate_klayout_tech.py --template $$PLATFORM_DIR/KLayout/asap7.lyt --output $@ \
+	  $$PYTHON_EXE $$UTILS_DIR/generate_klayout_tech.py --template $$PLATFORM_DIR/KLayout/asap7.lyt --output $@.new \
 	  --lef-files $$TECH_LEF $$SC_LEF $$ADDITIONAL_LEFS --reference-dir $(FLOW_BUILD)
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Stream the GDS from a DEF and the kit's cell layouts; the SRAM views have no layout and stay black boxes
 $(FLOW_BUILD)/%.gds: $(FLOW_BUILD)/%.def $(FLOW_BUILD)/klayout.lyt
