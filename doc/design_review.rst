@@ -5,7 +5,8 @@ Each row below is a fault found by working a concrete case through the plan, wit
 :doc:`specification` and the test or run that covers it. Rows R1 to R13 came from the review of the plan before
 design work, rows S1 to S4 from later cases held against the plan, and rows C1 to C5 from closure of the routed
 block at 1.0 GHz. Rows G1 to G4 came from the review of the plan for the 1.1 GHz grade, and rows G5 to G8 from
-the review of the architecture changes made to close that grade.
+the review of the architecture changes made to close that grade. Rows H1 to H5 came from the review of the plan
+to recover the hold buffers of release 1.1 on the same layout.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +252,46 @@ the review of the architecture changes made to close that grade.
      - The header words stay where they were written and a read pointer selects the oldest, as in the stream
        buffers (G5). ``header_pop`` reaches only the queue's pointers, valid bits and word index.
      - core_clk group at SS in r14 and in the release run r17, testbench unchanged
+   * - H1
+     - The plan's total of 1,500 hold buffers assumed that the memory inputs, like the scan links, sat just below
+       the 15 ps target. They follow the memories' 50 ps hold time instead. Without the scan links the other
+       classes held 1,740 buffers in r11 and 1,895 in r17, and a target near 10 ps would save only about 300
+       of them, so the total would be missed with every memory measure optional, and the miss would discard
+       the scan-link saving too.
+     - high
+     - A bar per class (at most 5% of the scan links buffered) and a total of at most release 1.0's 2,286,
+       lowered from the first routed run at the new targets. The memories' buffers are reported per input.
+     - Hold buffers by class in r18 and in the release run r19
+   * - H2
+     - The plan called the guard band a few ps, from r15. Detailed routing took the global route's 15 ps down to
+       6.7 ps at FF in r15 to r17, and the ECO stage's full reroute took 18 ps down to 11.7 ps in r17. An ECO
+       target of 4 ps would have signed off near -2 ps at FF in both grades.
+     - high
+     - Each stage's target is the worst loss per endpoint measured after it in r17, plus an allowance
+       (``runs/r17_hold_stages.txt``). The ECO stage routes again only the nets that changed or run over a new
+       cell, so the rest keep the delays that its repair saw.
+     - Hold at FF per endpoint and stage in r17 and r18, sign-off of both grades in r18 and r19
+   * - H3
+     - A bar of +30 ps of setup at SS for the 1.1 GHz grade was r17's figure less a little, not a requirement.
+       r10 and r11 ended 6 ps apart with the same tree, so a rebuild could miss it with every requirement met.
+     - medium
+     - Setup must be positive at SS in both grades. The 1.1 GHz figure is reported against r17's +35.3 ps, and a
+       drop beyond the run-to-run spread is explained.
+     - Sign-off of both grades in the release run r19
+   * - H4
+     - The plan guarded the memories' read paths, which an earlier memory clock only helps, and not the paths
+       into the memories, which every candidate slows. The tree already hangs each memory a level above the
+       register leaves, one more level takes about 40 ps at SS, and 32.8 ps of skew was left in r17.
+     - medium
+     - The setup of the memories' input paths at SS at 909 ps is reported before and after each candidate, and
+       a further clock lead is taken only with skew over registers and memories at SS within 80 ps.
+     - Memory-input report of r17 and r18, own clock report of r18 and r19
+   * - H5
+     - The constraints derated the memories' delays by 10% for their typical-only views but not their setup and
+       hold checks, which the 15 ps target had covered so far (r17's memory inputs stood at 14.8 to 17.2 ps at
+       FF). A target set from parasitic movement alone would let them close at a few ps against a typical
+       figure at the fast corner.
+     - high
+     - The 10% derate applies to the memories' checks too, each toward the harder side, so that the flow and
+       both grades' sign-off judge a memory input's hold at 55 ps at FF.
+     - Memory-input report of r17 and r18 (library hold time 55.00 ps at FF), sign-off of both grades in r19

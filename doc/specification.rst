@@ -334,8 +334,9 @@ matched buffer in its place, so gated and ungated registers of one tile arrive t
 listed for the tree builder. The macro clock pins are on the register tree, not on a tree of their own. Each
 memory takes a buffer one level above the register leaf buffers, a copy of the nearest parent buffer, so the
 memories are clocked about one buffer stage ahead of the registers around them. Every memory input has a hold
-time of 50 ps, and the earlier clock meets most of it without delay cells, while the read data, which leaves the
-memory 218 ps after its clock, still has ample setup margin.
+time of 50 ps in the memories' views, which the constraints judge as 55 ps (see `Timing plan`_), and the
+earlier clock meets most of it without delay cells, while the read data, which leaves the memory 218 ps after
+its clock, still has ample setup margin.
 
 Insertion delay is at most 350 ps and skew at most 80 ps, over every register and macro clock pin at every
 corner, in both speed grades. The flip-flops and the clock buffers are LVT. On the 1.1 GHz layout (run r17) the
@@ -379,11 +380,17 @@ project's own Tcl swaps the flip-flops to ``SDFHx1``, and after global placement
 location. ``SDFHx1`` has only an inverting output (QN), so a chain passes data inverted or not according to its
 count of inverting stages. The shift test takes that count from the chain order that the flow writes.
 
-Once the clock tree is built, each chain keeps its flip-flops but is put in a new order. Its flip-flops are
-grouped by leaf net, the groups follow one another from the latest clock arrival at the fast corner to the
-earliest, and each group is walked from the flip-flop nearest the last one. Every scan link then joins two
-flip-flops of one leaf net or runs from a later clock to an earlier one, so shift needs no hold buffers, and the
-10 ns shift period covers the longer links between groups.
+Once the clock tree is built, each chain keeps its flip-flops but is put in a new order. Its flip-flops are cut
+into bands of 4 ps of clock arrival at the fast corner (``SCAN_ARRIVAL_BAND``), the bands follow one another from
+the latest arrival to the earliest, and each band is walked from the flip-flop nearest the last one placed. A
+link inside a band runs to a clock at most 4 ps later, which a direct link absorbs, because direct links between
+flip-flops of one leaf net keep 15 to 18 ps of hold slack at FF (run r17). A link between bands runs to an
+earlier clock. Shift therefore needs no hold buffers on the links, and the 10 ns shift period covers the longer
+links between bands.
+
+In release 1.1 the chains were walked one leaf net after another in order of arrival, so consecutive leaf nets
+could lie anywhere in the chain's strip and links crossed the die. Walking a band as a whole keeps each link
+beside its flip-flops.
 
 The two flip-flops of the reset synchroniser are the only registers left off the chains, so ``core_rst_n``
 reaches the internal reset through the same two stages in every mode. The macros are not on the chains. Because
@@ -519,8 +526,10 @@ Timing plan
 
 The block is timed in the functional mode at SS, 0.63 V, 100 C, for setup and hold, with 5% OCV on cells and nets,
 and for hold also at FF. The functional period is 0.909 ns in the 1.1 GHz grade and 1.000 ns in the 1.0 GHz
-grade. The macros take a 10% derate, because their views are typical only. Setup uncertainty is 30 ps and hold
-uncertainty 8 ps. Scan shift is timed at 100 MHz.
+grade. The macros take a 10% derate, because their views are typical only. It applies to their delays and to
+their setup and hold checks, each toward the harder side, so the 50 ps hold time of a memory input is judged as
+55 ps and its setup time grows by 10% too. Setup uncertainty is 30 ps and hold uncertainty 8 ps. Scan shift is
+timed at 100 MHz.
 
 .. list-table::
    :header-rows: 1
@@ -578,6 +587,232 @@ at SS in run r17.
 
 No multicycle or false path is set inside ``core_clk``. Synthesis does not use the stock adder map for the
 accumulator and product adders. SLVT cells make up at most 28% of the cells, and LVT is not restricted.
+
+Hold repair
+-----------
+
+Hold is repaired three times, each time on a better estimate of the wires: by the tree stage on placement
+estimates, by the global-route stage on global-route estimates, and by the ECO stage on the extracted routed
+database. Each stage repairs every endpoint to a target beyond the sign-off check, which already holds the 8 ps
+hold uncertainty, 5% OCV and the memories' 55 ps. The target covers only what moves between the stage's view and
+the sign-off extraction, so it follows from that movement.
+
+The movement was measured per endpoint at FF on the databases of run r17 (``make hold-stages``,
+``runs/r17_hold_stages.txt``), on endpoints whose worst path gained no cell after the stage. The figures below
+count the endpoints below 25 ps at the earlier view, on which a target acts. Endpoints far above the target move
+further but need no repair.
+
+.. list-table:: Loss of hold slack at FF per endpoint in r17, worst and 99th percentile (ps)
+   :header-rows: 1
+
+   * - From
+     - To
+     - Functional
+     - Scan link
+     - Memory input
+   * - Tree stage
+     - Global route
+     - 5.5, 2.9
+     - 4.9, 1.5
+     - 3.0, 1.4
+   * - Global route
+     - Detailed route, extracted
+     - 4.7, 3.4
+     - 8.7, 2.8
+     - 6.2, 5.1
+   * - Detailed route
+     - Final stage
+     - 0.0
+     - 0.0
+     - 0.0
+   * - Final stage
+     - ECO stage, every signal net routed again
+     - 4.1, 3.8
+     - 6.8, 1.6
+     - 7.4, 4.3
+
+Input ports are not in the table, because none of their endpoints was below 25 ps at any stage. The flow's
+extraction equals the sign-off's (11.65 ps at FF on both in r17), so the final stage's slack is the sign-off
+slack of a database that the ECO stage leaves alone.
+
+.. list-table:: Hold targets beyond the sign-off check
+   :header-rows: 1
+
+   * - Stage
+     - Setting in ``flow/config.mk``
+     - Target
+     - Reason
+   * - Tree
+     - ``HOLD_MARGIN_TREE``
+     - 9 ps
+     - The global-route stage repairs again on better estimates, so the tree stage takes its target
+   * - Global route
+     - ``HOLD_MARGIN_ROUTE``
+     - 9 ps
+     - The worst loss to extraction is 8.7 ps, on a scan link, and the rest is the allowance
+   * - ECO
+     - ``HOLD_MARGIN_ECO``
+     - 8 ps
+     - The worst loss of a full reroute is 7.4 ps, on a memory input. The stage now routes again only the nets
+       that changed or run over a new cell, so an endpoint that it leaves alone keeps its extracted slack
+
+In release 1.1 every stage repaired to 15 ps and the ECO stage to 18 ps, because release 1.1 kept release 1.0's
+12.8 ps of hold at FF. That floor was a figure of release 1.0, not a requirement. Direct scan links stood at 15 to
+18 ps at FF, so the ECO stage buffered 2,895 of them.
+
+The ECO stage routes again the nets whose pins, cells or places the repair changed, and every net with a wire or
+via on M1 to M3 over the outline of a new or changed cell, widened by one M2 pitch. Every other net keeps its
+routed wire, and so the delays that the repair saw. Any net that the router names in a violation, or whose pin
+it finds without an access point, is routed again from scratch, and the stage fails on any violation left. In
+release 1.1 the stage routed every signal net again, which took r17's hold at FF from the repaired 18 ps to
+11.7 ps and its setup at SS from +38.8 to +24.6 ps.
+
+The same measurement on run r18 (``runs/r18_hold_stages.txt``) confirms the ECO stage's change. Near the target,
+the endpoints that it left alone lost at most 0.8 ps from the final stage to the sign-off extraction (0.1 ps at
+the 99th percentile), against 7.4 ps in r17. From global route to extraction the worst near loss was 6.4 ps on a
+scan link and 5.9 ps on a functional path, within the 9 ps target, but two memory inputs lost 19.9 and 22.0 ps,
+``wdata_in[0]`` of both stores of lane pair 3, and the next memory input 5.7 ps at the 99th percentile. The ECO
+stage repairs what the target leaves, so it carries the case of those two.
+
+In r18 the ECO stage found 8 endpoints below its target, inserted 6 hold buffers and routed 67 nets again, and
+34,341 nets kept their wires. Its setup at SS stayed at +46.4 ps. One endpoint stayed below the target: the
+memory input ``pair[3].u_store_a/u_macro/wdata_in[0]`` at 2.1 ps at FF. A hold buffer on the scan link that
+leaves the same flip-flop (``lane[6].u_lane/result[0]``) split that flip-flop's output net, and the repair
+estimates a changed net from its placement, which read 10 ps more delay on it than its routed wire has. The
+repair therefore saw the memory input at 16.4 ps and left it alone. A second repair on the extraction read
+again sees it at 2.2 ps but estimates the same net again, so it does not help. The sign-off judges the
+endpoint at +2.1 ps, which is positive, and the specification's hold margin is its uncertainty.
+
+Hold repair may use the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (``HOLD_DELAY_CELLS``), which the stock
+list of cells not to use bars. The stages free them for hold repair alone, and the repair takes the cell with the
+most delay for its area, ``HB4xp67`` (0.102 um2). Every hold buffer of run r18 is an ``HB4xp67``, and detailed
+routing reached no violation and no pin without an access point, so the cells' pin access is clean.
+
+Hold buffers
+~~~~~~~~~~~~
+
+A hold buffer is a cell that hold repair inserts, named ``hold`` and a number. ``make hold-report`` counts them
+by the class of path that they lie on. The bars are at most 5% of the scan links buffered, and at most 2,286
+hold buffers in all, release 1.0's count. The first routed run at the targets above, r18, placed 888, so the
+total is lowered to 1,000, which leaves the release build room for a few more ECO repairs than r18 needed.
+
+.. list-table:: Hold buffers by class
+   :header-rows: 1
+
+   * - Class
+     - r11 (release 1.0)
+     - r17 (release 1.1)
+     - r18
+     - Cause of those left in r18
+   * - Scan link
+     - 546
+     - 2,895
+     - 132
+     - Links between flip-flops of different leaf nets within one arrival band, whose capture clock is up to
+       5.3 ps later than the launch (86 links) or not later (51 links) and whose slack at the global-route
+       estimate fell below the 9 ps target
+   * - Memory input
+     - 1,434
+     - 1,539
+     - 676
+     - The memories' 55 ps hold time, which the memory clock's lead of one buffer stage covers only in part
+   * - Input port
+     - 235
+     - 287
+     - 75
+     - The minimum input delay of 0 from the mean clock arrival, see below
+   * - Functional
+     - 71
+     - 69
+     - 5
+     - Register to register paths whose slack at the global-route estimate fell below the 9 ps target; they
+       were not analysed one by one
+   * - Total
+     - 2,286
+     - 4,790
+     - 888
+     -
+
+Every hold buffer of r18 is an ``HB4xp67``. r17's were ``BUFx2``, which the repair took because the stock list
+barred the delay cells.
+
+Scan links
+~~~~~~~~~~
+
+With the arrival bands (see `Scan`_) no link between two flip-flops of one leaf net carries a hold buffer in
+r18, against 2,746 in r17. 137 of the 5,063 links (2.7%) carry one, all between leaf nets. The scan wire is
+10,604 um long in r18 (Manhattan, pin to pin), against 17,555 um in r17, and the longest link is 89.6 um,
+against 116.6 um. 4,928 links stay within one unit or tile and 83 run to a neighbouring one
+(``make scan-links``, ``runs/r18_scan_links.txt``).
+
+Memory inputs
+~~~~~~~~~~~~~
+
+The memories have 1,108 input pins, 276 on the banks and 832 on the stores. 96 store pins (write data and mask
+bits 40 to 45) are tied and have no timed path. r18 has 677 hold buffers in the cones of the 1,012 timed pins,
+0.67 a pin, against 1,573 ``BUFx2`` (1.55 a pin) in r17 (``make memory-inputs``). Three candidates were weighed.
+
+* A memory clock one more buffer stage ahead of the registers was not tried. The memories are already the
+  earliest sinks of the tree (234.6 to 252.7 ps at SS in r17, against 281.8 ps for the latest register), a stage
+  takes about 40 ps at SS, and the skew of 47.2 ps at SS would reach about 87 ps against the limit of 80 ps.
+* The delay cell ``HB4xp67`` gives about three times the delay of a ``BUFx2`` (35 against 12 ps at FF into
+  1.44 fF with a 10 ps input slew) for 1.4 times its area. It was taken
+  through detailed routing in r18 with no violation and no pin without an access point, and adopted. Its delay
+  also costs setup on the paths into the memories, shown below.
+* Moving the launching registers away from the memories was not tried, because at 0.67 buffers a pin there is
+  little left for it to save, and it would lengthen the write-back and store read paths inside the tiles.
+
+.. list-table:: Setup slack at SS at 909 ps into the memories, worst of each group (ps)
+   :header-rows: 1
+
+   * - Pins
+     - Launching unit
+     - r17
+     - r18
+   * - Store write data
+     - Broadcast copies
+     - 288.9
+     - 178.5
+   * - Store write mask
+     - Broadcast copies
+     - 274.9
+     - 242.4
+   * - Store write address
+     - Broadcast copies
+     - 306.3
+     - 194.1
+   * - Store write data
+     - Lanes (write-back)
+     - 504.2
+     - 378.6
+   * - Store read address
+     - Broadcast copies
+     - 464.0
+     - 302.9
+   * - Bank address
+     - Ingress
+     - 436.1
+     - 388.7
+   * - Bank write data
+     - Ingress
+     - 500.8
+     - 402.9
+
+The r17 column is timed with the constraints of r17's sign-off plus the checks' derate, 5 ps less than r17 was
+signed off at. Every path into a memory keeps more than 170 ps of setup slack.
+
+Input ports
+~~~~~~~~~~~
+
+Every ingress input and ``out_tready`` has a minimum input delay of 0 from the mean clock arrival at the
+registers. At FF the input changes 11.6 ps before the mean, at the early arrival of the reference register that
+the constraints take for the mean, while the register behind the port checks hold at its own late arrival, up to
+14.9 ps after the mean behind ``in_tvalid``. The path from the port must cover that difference, the register's
+hold time and the 8 ps of hold uncertainty, 28.6 ps on average, which the input buffer and wire alone do not
+give. In r18 each of the 67 ports has one ``HB4xp67``, and the other eight buffers of the class lie behind the
+eight ``scan_in`` pins, against 269 ``BUFx2`` in the cones of the same 67 ports in r17. No report shows a cheaper
+fix: clocking the port registers earlier would move them away from the mean arrival, which the port budgets
+count from.
 
 Speed grades
 ------------

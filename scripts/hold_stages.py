@@ -12,7 +12,9 @@ PAIRS = [("cts", "global_route"), ("global_route", "detail_route"), ("detail_rou
 CLASSES = ["functional", "scan", "memory", "port"]
 THRESHOLDS = [0, 5, 10, 15]
 TOLERANCE_PS = 0.5
-STAGE_TOLERANCE_PS = 0.1
+# A stage times both corners in one session, where an input port's reference for the mean clock arrival moved
+# a path from scan_in by 0.3 ps in r18 against the one-corner session here
+STAGE_TOLERANCE_PS = 0.5
 
 
 def fail(message):
