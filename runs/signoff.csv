@@ -1,31 +1,31 @@
 name,figure,value
 mct,bench_klt_group_cycles,1087
 mct,bench_writeback_cycles,5
-mct,cell_area_um2,5223.02
+mct,cell_area_um2,4963.7
 mct,core_area_um2,14949
 mct,die_area_um2,15496.6
 mct,excepted_endpoints,4
 mct,exceptions,4
-mct,hold_slack_ns,0.011652
+mct,hold_slack_ns,0.002141
 mct,max_delays_ns,0.4
 mct,period_ns,1
-mct,power_mw,87.2174
-mct,setup_slack_ns,0.126261
+mct,power_mw,86.5126
+mct,setup_slack_ns,0.139145
 mct,synth_cells,33220
 mct,timed_endpoints,22508
-mct,wire_length_um,198950
+mct,wire_length_um,189222
 mct_1100,bench_klt_group_cycles,1087
 mct_1100,bench_writeback_cycles,5
-mct_1100,cell_area_um2,5223.02
+mct_1100,cell_area_um2,4963.7
 mct_1100,core_area_um2,14949
 mct_1100,die_area_um2,15496.6
 mct_1100,excepted_endpoints,4
 mct_1100,exceptions,4
-mct_1100,hold_slack_ns,0.011652
+mct_1100,hold_slack_ns,0.002141
 mct_1100,max_delays_ns,0.4
 mct_1100,period_ns,0.909
-mct_1100,power_mw,95.726
-mct_1100,setup_slack_ns,0.035261
+mct_1100,power_mw,94.9518
+mct_1100,setup_slack_ns,0.048145
 mct_1100,synth_cells,33220
 mct_1100,timed_endpoints,22508
-mct_1100,wire_length_um,198950
+mct_1100,wire_length_um,189222
