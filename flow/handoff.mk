@@ -35,11 +35,15 @@ VIEWS_SESSION = mkdir -p $(VIEWS_DIR)/logs; set -a; . $(FLOW_VARS); set +a; expo
 
 views: $(addprefix $(VIEWS_DIR)/,$(VIEWS_FILES))
 
+# Constraints and grade periods that the views read, stamped by content with the database, since a checkout's file
+# dates say nothing about a build folder that another checkout made
+VIEWS_CONSTRAINTS = $(addprefix flow/constraints/,mct.sdc scan.sdc func.sdc shift.sdc) $(foreach grade,$(GRADES),signoff/$(grade).toml)
+
 # Stamp the database by content and never name it as a prerequisite, so that a change to the flow's inputs
 # cannot rebuild the signed-off database from here
 $(VIEWS_DIR)/views.hash: $(FLOW_VARS) FORCE
 	+@VIEWS_ODB=$(VIEWS_ODB) VIEWS_DIR=$(VIEWS_DIR) VIEWS_SDC= VIEWS_STEP=abstract $(FLOW_STAMP) --settings $(FLOW_VARS) \
-	  $@ $(VIEWS_ODB) flow/scripts/handoff.tcl flow/scripts/load.tcl
+	  $@ $(VIEWS_ODB) flow/scripts/handoff.tcl flow/scripts/load.tcl $(VIEWS_CONSTRAINTS)
 
 # Abstract, netlist and extraction from the signed-off database
 $(VIEWS_DIR)/mct.lef: $(VIEWS_DIR)/views.hash
@@ -50,20 +54,20 @@ $(VIEWS_DIR)/work/mct.v $(VIEWS_DIR)/work/mct.spef: $(VIEWS_DIR)/mct.lef
 
 # Constraints of each mode as resolved on the routed tree: shift once, the functional mode once for each grade
 # at the period of its configuration
-VIEWS_SDC_INPUTS = $(VIEWS_DIR)/work/mct.spef flow/constraints/mct.sdc flow/constraints/scan.sdc
-$(VIEWS_DIR)/mct_shift.sdc: $(VIEWS_SDC_INPUTS) flow/constraints/shift.sdc
+VIEWS_SDC_INPUTS = $(VIEWS_DIR)/views.hash $(VIEWS_DIR)/work/mct.spef
+$(VIEWS_DIR)/mct_shift.sdc: $(VIEWS_SDC_INPUTS)
 	@echo "views: shift constraints on the routed tree"
 	@$(call VIEWS_SESSION,shift,mct_shift,,$@)
 
 define views_func_sdc
-$$(VIEWS_DIR)/$(1)_func.sdc: $$(VIEWS_SDC_INPUTS) flow/constraints/func.sdc signoff/$(1).toml
+$$(VIEWS_DIR)/$(1)_func.sdc: $$(VIEWS_SDC_INPUTS)
 	@echo "views: functional constraints of grade $(1) at $$(call grade_period,$(1)) ps on the routed tree"
 	@$$(call VIEWS_SESSION,func,$(1)_func,$$(call grade_period,$(1)),$$@)
 endef
 $(foreach grade,$(GRADES),$(eval $(call views_func_sdc,$(grade))))
 
 # Liberty view, one session a corner
-$(VIEWS_DIR)/mct_%.lib: $(VIEWS_SDC_INPUTS) flow/constraints/func.sdc
+$(VIEWS_DIR)/mct_%.lib: $(VIEWS_SDC_INPUTS)
 	@echo "views: Liberty view at $*, core_clk at $(VIEWS_LIB_PERIOD_PS) ps"
 	@$(call VIEWS_SESSION,$*,$*,$(VIEWS_LIB_PERIOD_PS),)
 
