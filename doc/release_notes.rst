@@ -1,6 +1,144 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is release 1.1's ``mct`` block with its hold buffers recovered on the same silicon plan. The RTL,
+the outline, the pins, the macros, the power grid and the LEF are those of releases 1.0 and 1.1, and the released
+testbench passes unchanged. The routed database of run r19 passed ``signoff run signoff/mct.toml --release``
+(1.0 GHz) and ``signoff run signoff/mct_1100.toml --release`` (1.1 GHz) at commit 45d72ad. Run r19
+started from a clean checkout of 934baae with an empty build folder, and the commits up to 45d72ad add
+only its views and figures, which no stage of the flow reads.
+
+What changed
+~~~~~~~~~~~~
+
+* Hold repair targets follow the loss measured per endpoint from each repair stage to the sign-off extraction
+  (``make hold-stages``): 9 ps at the tree and global-route stages and 8 ps in the ECO stage, instead of 15 and
+  18 ps.
+* Hold repair may use the kit's ``HB1xp67`` to ``HB4xp67`` delay cells, and takes ``HB4xp67``. The stock list of
+  cells not to use still bars them everywhere else.
+* The constraints derate the memories' setup and hold checks by 10%, as their delays already were, so a memory
+  input's 50 ps hold time is judged as 55 ps at FF in both grades.
+* The tree stage walks each scan chain in 4 ps bands of fast-corner clock arrival by place.
+* The ECO stage routes again only the nets that its repair changed and those that run over a new or changed cell,
+  and routes again any net that the router names in a violation.
+* A stage's stamp holds the content of its inputs and the values of the settings that it reads, so a clone at
+  another path reuses every stage of a build folder (``runs/build_stamps.rst``).
+* The floorplan check traces a chain's last flip-flop to ``scan_out`` through buffers, and the ``hold-stages``,
+  ``scan-links`` and ``memory-inputs`` reports are new.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - r18
+     - ``make signoff-record`` in a clean checkout of 7d5e875 with an empty build folder, 115 minutes
+     - ``SIGNOFF FAIL`` for both grades on ``rebuilt`` and on ``faults``, where the floorplan check read a chain
+       as broken on the clean copy. Every timing, layout and function check passed
+   * - r19
+     - ``make signoff-record`` in a clean checkout of 934baae with an empty build folder
+     - ``SIGNOFF FAIL`` for both grades on ``rebuilt`` alone, 29 passed, before its views were committed. Own checks passed for both grades
+   * - r19, release
+     - ``signoff run signoff/mct.toml --release`` and ``signoff run signoff/mct_1100.toml --release`` at commit
+       45d72ad on the database of r19, then ``make views-check views-fault reports handoff-folder`` and the
+       four-state simulation
+     - ``SIGNOFF PASS mct: 31 passed; not applicable: frozen, antenna, levels`` and ``SIGNOFF PASS mct_1100: 31 passed; not applicable: frozen, antenna, levels``
+
+The netlist and the views of r19 equal those of r18 byte for byte, so the flow repeated exactly at a fixed
+thread count across the two checkouts and the change of stamps.
+
+Figures of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 GHz grade, run r19
+     - 1.1 GHz grade, run r19
+   * - Setup slack at SS, hold slack at SS and FF
+     - +139.1 ps, +27.1 ps, +2.1 ps
+     - +48.1 ps, +27.1 ps, +2.1 ps
+   * - Clock insertion and skew at SS, TT, FF (own report)
+     - 279.7 / 42.8 ps, 209.7 / 35.3 ps, 171.2 / 31.4 ps
+     - the same tree
+   * - Accumulate loops, worst lane
+     - setup +469.6 ps at SS, hold +9.5 ps at FF
+     - setup +378.6 ps at SS, hold +9.5 ps at FF
+   * - Placed cells, hold buffers, SLVT share
+     - 33,846, 888, 22.4%
+     - the same cells
+   * - Cell area
+     - 4,963.7 um2
+     - the same cells
+   * - Power on the workload and static IR drop (estimates)
+     - 86.5 mW, 1.39%
+     - 95.0 mW, 1.52%
+   * - Full KLT group, write-back latency
+     - 1,087 cycles, 5 cycles
+     - 1,087 cycles, 5 cycles
+
+.. list-table:: Power on the workload by group (estimates, mW)
+   :header-rows: 1
+
+   * - Group
+     - 1.0 GHz, r17
+     - 1.0 GHz, r19
+     - 1.1 GHz, r17
+     - 1.1 GHz, r19
+   * - Memories
+     - 69.87
+     - 69.87
+     - 76.68
+     - 76.67
+   * - Clock network
+     - 3.27
+     - 3.24
+     - 3.60
+     - 3.56
+   * - Registers
+     - 6.80
+     - 6.80
+     - 7.47
+     - 7.47
+   * - Other logic
+     - 7.27
+     - 6.61
+     - 7.98
+     - 7.25
+   * - Total
+     - 87.22
+     - 86.51
+     - 95.73
+     - 94.95
+   * - Of it leakage
+     - 1.41
+     - 1.40
+     - 1.41
+     - 1.40
+
+The groups are the sign-off's power figures, which add up to the total, and leakage is part of each group.
+
+Open items
+~~~~~~~~~~
+
+* Hold at FF is +2.1 ps in both grades, on the memory input ``pair[3].u_store_a/u_macro/wdata_in[0]``, below the
+  ECO stage's 8 ps target. The stage estimates the nets that it changes from their placement, and a buffer on a
+  scan link from the same flip-flop made that estimate read the input as repaired. The sign-off judges hold
+  with the specification's 8 ps uncertainty, so the figure is positive margin beyond it.
+* Three mutants survive, as in release 1.1. None changes a port or memory pin, and the testbench is the released
+  one.
+* The Liberty views carry no on-chip variation derates. The integration notes give both figures.
+* Power and IR drop are estimates, since the memories have typical-only abstract views.
+* The sign-off's DRC deck samples 36 of the die's 160 windows.
+
 Release 1.1
 -----------
 

@@ -339,8 +339,9 @@ earlier clock meets most of it without delay cells, while the read data, which l
 its clock, still has ample setup margin.
 
 Insertion delay is at most 350 ps and skew at most 80 ps, over every register and macro clock pin at every
-corner, in both speed grades. The flip-flops and the clock buffers are LVT. On the 1.1 GHz layout (run r17) the
-insertion delay is 281.8 ps at SS, 211.1 ps at TT and 172.2 ps at FF, with 47.2, 38.8 and 34.3 ps of skew.
+corner, in both speed grades. The flip-flops and the clock buffers are LVT. On the layout of release 1.2 (run
+r19) the insertion delay is 279.7 ps at SS, 209.7 ps at TT and 171.2 ps at FF, with 42.8, 35.3 and 31.4 ps of
+skew.
 
 The clock gates are instances of ``mct_clock_gate``, an ICG cell with its test enable on ``scan_en``. There is
 one for the pipeline of each lane pair, one for the configuration and descriptor registers, and one for the
@@ -449,7 +450,8 @@ cells) still fits after 24% growth (6,625 um2, 58.5% of the free area).
 
 Scan, the clock tree, repair and about 5,000 hold buffers brought the placed count to 37,871 in run r07. With
 the scan chains ordered by clock leaf and the memories clocked one level up, run r11 needed 2,294 hold buffers
-and placed 35,197 cells. The 1.1 GHz layout of run r17 places 37,756 cells, of which 4,790 are hold buffers.
+and placed 35,197 cells. The 1.1 GHz layout of run r17 placed 37,756 cells, of which 4,790 were hold buffers,
+and that of release 1.2 (run r19) places 33,846, of which 888 are hold buffers (see `Hold repair`_).
 
 ::
 
@@ -516,8 +518,8 @@ vias up to a mesh on M8 and M9, and the block's supply pins are on M9. Signals a
 The static drop must be at most 3% on each rail. The analysis takes 4 mW for each bank and 1.5 mW for each
 vector store at 1 GHz, 20 mW for the ten macros, and the cell power of the workload run of the testbench. At
 1.1 GHz the macro figures scale with the clock to 4.4 mW for each bank and 1.65 mW for each store, 22 mW for
-the ten macros. The grid is the same in both grades, and its static drop in run r17 is 1.54% at 1.0 GHz and
-1.70% at 1.1 GHz.
+the ten macros. The grid is the same in both grades, and its static drop in run r19 is 1.39% at 1.0 GHz and
+1.52% at 1.1 GHz.
 These macro figures are estimates, because the SRAM views are abstracts with typical data only, and every power
 and drop figure that rests on them is marked as an estimate.
 
@@ -582,8 +584,8 @@ The budget follows the interface, not the direction. ``out_tready`` is an input 
 
 At 0.909 ns each path has 91 ps less. The clock to output and setup time of a macro do not scale with the
 clock, so a path from or to a macro loses the full 91 ps from the logic and wire around the macro. The
-accumulate loop had the largest margin at 1.0 GHz, and at 0.909 ns its worst lane keeps 355.8 ps of setup slack
-at SS in run r17.
+accumulate loop had the largest margin at 1.0 GHz, and at 0.909 ns its worst lane keeps 378.6 ps of setup slack
+at SS in run r19.
 
 No multicycle or false path is set inside ``core_clk``. Synthesis does not use the stock adder map for the
 accumulator and product adders. SLVT cells make up at most 28% of the cells, and LVT is not restricted.

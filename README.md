@@ -10,60 +10,59 @@ work in lockstep on eight pixel vectors of up to 32 components. The block is har
 
 <img src="runs/final.png" alt="Routed layout" width="480">
 
-The picture shows the routed block of run r17: the two coefficient banks on the west, the eight vector stores
+The picture shows the routed block of run r19: the two coefficient banks on the west, the eight vector stores
 on the west side of their lane-pair tiles, and the lanes coloured one by one.
 
 ## Status
 
-Release 1.1. The routed database of run r17 is signed off under both grades: `signoff run signoff/mct.toml
+Release 1.2. The routed database of run r19 is signed off under both grades: `signoff run signoff/mct.toml
 --release` (1.0 GHz) and `signoff run signoff/mct_1100.toml --release` (1.1 GHz) gave `SIGNOFF PASS` at
-commit 1c25892. Run r17 ran every stage after synthesis again in a clean checkout, with the synthesis of run
-r16, which started from an empty build folder with the same RTL and settings. Its own checks, the check of the
-Liberty view against each grade's port paths (5.6 ps apart at most, 10 ps allowed), the hand-off folder and the
-four-state simulation passed on the same database. The runs are recorded in `runs/`, and the
-release notes are in `doc/release_notes.rst`. Release 1.0 (run r11, commit 3ff3eef) is described there too.
+commit 45d72ad. Run r19 started from a clean checkout with an empty build folder, and its own checks, the
+check of the Liberty view against each grade's port paths, the hand-off folder and the four-state simulation
+passed on the same database. Release 1.2 recovers the hold buffers of release 1.1 on the same RTL, outline, pins,
+macros, power grid and LEF. The runs are recorded in `runs/`, and the release notes, which also describe
+releases 1.1 (run r17, commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
 
 | Target | Specification | 1.0 GHz grade | 1.1 GHz grade | Source |
 |---|---|---|---|---|
-| Functional clock at SS 0.63 V 100 C, 5% OCV | 1.0 GHz or 1.1 GHz | setup +126.3 ps | setup +35.3 ps | r17, sign-off |
-| Endpoints below 0, 25, 50 and 91 ps of setup at 909 ps | | | 0, 0, 1, 35 (release 1.0's layout: 134, 225, 432, 564) | r17, `make endpoints` |
-| Hold | at SS and FF | +27.9 ps at SS, +11.7 ps at FF | +27.9 ps at SS, +11.7 ps at FF | r17, sign-off |
+| Functional clock at SS 0.63 V 100 C, 5% OCV | 1.0 GHz or 1.1 GHz | setup +139.1 ps | setup +48.1 ps (r17: +35.3 ps) | r19, sign-off |
+| Endpoints below 0, 25, 50 and 91 ps of setup at 909 ps | | | 0, 0, 1, 60 (r17: 0, 0, 1, 35) | r19, `make endpoints` |
+| Hold | at SS and FF | +27.1 ps at SS, +2.1 ps at FF | +27.1 ps at SS, +2.1 ps at FF | r19, sign-off |
 | Full 32-component KLT, one group | at most 1,150 cycles | 1,087 cycles | 1,087 cycles | bench run `workload` |
 | Write-back latency | at most 6 cycles | 5 cycles | 5 cycles | bench run `writeback` |
-| Accumulate loop, every lane | positive slack at SS and FF | setup +446.8 ps or more at SS, hold +17.7 ps or more at FF | setup +355.8 ps or more at SS, hold +17.7 ps or more at FF | r17, own loop table |
-| Clock insertion | at most 350 ps | 281.8 ps at SS, 211.1 ps at TT, 172.2 ps at FF | the same tree | r17, own clock report |
-| Clock skew | at most 80 ps | 47.2 ps at SS, 38.8 ps at TT, 34.3 ps at FF | the same tree | r17, own clock report |
-| Clock trunk | M6 and M7 | 2,693 um of the 2,897 um of trunk wire on M6 and M7 (61 nets) | the same tree | r17, routed database |
-| Port registers against the mean arrival | within 5% of the period | 21.6 ps at SS | 21.6 ps at SS | r17, sign-off |
-| Scan | eight chains within 10% | 633 to 634 flip-flops, all shift | the same chains | r17, own scan shift |
-| SLVT share | at most 28% of cells | 20.0% | the same cells | r17, own count |
-| Static IR drop (estimate) | at most 3% per rail | 1.54% | 1.70% | r17, sign-off |
-| Power on the workload (estimate) | | 87.2 mW, 69.9 mW of it in the memories | 95.7 mW, 76.7 mW of it in the memories | r17, sign-off |
-| Placed cells | about 38,000 (estimate), at most 76,000 | 37,756, of which 4,790 hold buffers | the same cells | r17, database |
-| Outline | fixed at RTL freeze | die 156.816 x 98.820 um, LEF equal to release 1.0 | the same layout | r17, sign-off and `rebuilt` |
-| Signal and power layers | signal M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same layout | r17, sign-off |
-| Mutants | within the sign-off's bars | 28 of 30 drawn, 19 of 20 control | the same | r17, sign-off |
+| Accumulate loop, every lane | positive slack at SS and FF | setup +469.6 ps or more at SS, hold +9.5 ps or more at FF | setup +378.6 ps or more at SS, hold +9.5 ps or more at FF | r19, own loop table |
+| Clock insertion | at most 350 ps | 279.7 ps at SS, 209.7 ps at TT, 171.2 ps at FF | the same tree | r19, own clock report |
+| Clock skew | at most 80 ps | 42.8 ps at SS, 35.3 ps at TT, 31.4 ps at FF | the same tree | r19, own clock report |
+| Clock trunk | M6 and M7 | 2,686 um of the 2,904 um of trunk wire on M6 and M7 (61 nets) | the same tree | r19, routed database |
+| Port registers against the mean arrival | within 5% of the period | 20.3 ps at SS | 20.3 ps at SS | r19, sign-off |
+| Scan | eight chains within 10% | 633 to 634 flip-flops, all shift, 137 of 5,063 links (2.7%) with a hold buffer | the same chains | r19, own scan shift and `make scan-links` |
+| Hold buffers | at most 2,286 (release 1.0), lowered to 1,000 after run r18 | 888: 132 on scan links, 676 at memory inputs (0.67 a timed input), 75 behind input ports, 5 functional | the same cells | r19, `make hold-report` |
+| SLVT share | at most 28% of cells | 22.4% | the same cells | r19, own count |
+| Static IR drop (estimate) | at most 3% per rail | 1.39% | 1.52% | r19, sign-off |
+| Power on the workload (estimate) | | 86.5 mW, 69.9 mW of it in the memories | 95.0 mW, 76.7 mW of it in the memories | r19, sign-off |
+| Placed cells | about 38,000 (estimate), at most 76,000 | 33,846 cells of 4,963.7 um2 (r17: 37,756 of 5,223.0, r11: 35,188 of 5,038.7) | the same cells | r19, database and sign-off |
+| Outline | fixed at RTL freeze | die 156.816 x 98.820 um, LEF equal to release 1.0 | the same layout | r19, sign-off and `rebuilt` |
+| Signal and power layers | signal M1 to M7, M8 and M9 power | signals M2 to M7, supply pins on M9 | the same layout | r19, sign-off |
+| Mutants | within the sign-off's bars | 28 of 30 drawn, 19 of 20 control | the same | r19, sign-off |
 
 Power and IR drop are estimates, because the memories have typical-only abstract views and their power is
 their Liberty figure plus the specification's 4 mW per bank and 1.5 mW per store at 1.0 GHz, and 4.4 mW and
 1.65 mW at 1.1 GHz.
 
-The RTL was changed at the causes that the first placement at 909 ps named (`runs/r12_first_placement.rst`).
-Both stream buffers keep their entries in place behind registered read pointers, so `out_tready` and the
-loader's pop reach only pointer and valid flip-flops, the loader keeps copies of the drain, compute and retire
-counts, the tap fetch keeps its step-header words behind a read pointer, and the configuration check sums tap
-counts as a tree. Every port cycle is as released, and the released testbench passes unchanged. The macro
-columns are frozen with the outline, so the macros, pins, grid and LEF stay those of release 1.0. The tree
-stage estimates the clock trunk with its extracted R and C, within 2.3% of extraction at SS
-(`runs/r13_closure_1100.rst`), and the ECO stage routes every signal net again after its repair.
+Release 1.2 changed the flow and the constraints, not the design. Hold is repaired to targets measured per
+endpoint from each repair stage to the sign-off extraction (`make hold-stages`, `runs/r17_hold_stages.txt`),
+9 ps at the tree and global route and 8 ps in the ECO stage instead of 15 and 18 ps, with the kit's `HB4xp67`
+delay cell. The memories' setup and hold checks take the same 10% derate as their delays, so a memory input's
+50 ps hold is judged as 55 ps. Scan chains are walked in 4 ps bands of clock arrival by place, which cut the scan
+wire by 40% and left no hold buffer between flip-flops of one leaf net. The ECO stage routes again only the nets
+that its repair touched, so the rest keep their extracted delays. The specification's section Hold repair derives
+each figure, and `runs/r18_area_recovery.rst` records the first build at the new targets.
 
 Open items, none of which the sign-off counts as a failure:
 
-- Hold at FF is 11.7 ps, below the 12.8 ps of release 1.0, and the ECO stage added 2,821 hold buffers to reach
-  it, most of them on scan links (2,895 of the 4,790 hold buffers, against 546 of 2,286 in run r11). Routing
-  every signal net again after the hold repair takes back 3 to 4 ps of its margin; a 5 ps allowance kept
-  15.7 ps in run r16 but added 3,798 buffers. A reroute of only the nets that conflict with new cells would
-  keep the margin at a fraction of the buffers.
+- Hold at FF is +2.1 ps in both grades, on one memory input, below the ECO stage's 8 ps target. The stage
+  estimates a net that it changes from its placement, and a buffer on a scan link from the same flip-flop made
+  that estimate read the input as repaired. Every other endpoint is at 8.0 ps or more at FF.
 - Three mutants survive: a lane pair's clock-gate enable stuck at 1, a clock gate's test enable inverted, and
   the egress buffer's ready output stuck at 1, which the egress never needs because it reserves a place for
   every beat. They change no port or memory pin, and the testbench is the released one. The specification
@@ -132,6 +131,9 @@ sign-off configuration sets its own period for the same constraints.
 | `make reports` | Worst paths of every path group per mode and corner, the accumulate-loop table and the hold report, per grade into `build/reports/GRADE/`, or one with `GRADE=` |
 | `make handoff` | Hand-off folder `build/flow/handoff/` for both grades: GDS, LEF, Liberty, netlist, SPEF per corner, both grades' SDC, and per grade the timing reports, sign-off report, power and IR, with a manifest |
 | `make endpoints` | Setup slack of every endpoint at SS, counted below 0, 25, 50 and 91 ps, with the worst path of each group |
+| `make hold-stages` | Hold slack at FF of every endpoint after each repair stage against the sign-off extraction, and the loss by path class |
+| `make scan-links` | Every scan link with its length, units, hold buffers and clock arrivals, and the longest links |
+| `make memory-inputs` | Memory input pins and ingress ports with their hold buffers, hold slack at FF and setup slack at SS |
 | `make picture` | Layout picture of the routed block, `build/flow/reports/eco.png`, committed as `runs/final.png` |
 
 `build/` holds every result. Make it a link to a folder outside the checkout if you want results to survive
