@@ -8,8 +8,9 @@ Release 1.2 is release 1.1's ``mct`` block with its hold buffers recovered on th
 the outline, the pins, the macros, the power grid and the LEF are those of releases 1.0 and 1.1, and the released
 testbench passes unchanged. The routed database of run r19 passed ``signoff run signoff/mct.toml --release``
 (1.0 GHz) and ``signoff run signoff/mct_1100.toml --release`` (1.1 GHz) at commit 45d72ad. Run r19
-started from a clean checkout of 934baae with an empty build folder, and the commits up to 45d72ad add
-only its views and figures, which no stage of the flow reads.
+started from a clean checkout of 934baae with an empty build folder. The commits up to 45d72ad add its views
+and figures, and put the views' constraints into their content stamp, which changes no stage of the flow and
+rebuilt views equal to the committed ones.
 
 What changed
 ~~~~~~~~~~~~

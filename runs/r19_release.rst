@@ -46,7 +46,7 @@ Files
 
 - ``runs/r19_paths.txt``: worst setup and hold path of every group, both modes, for each grade.
 - ``runs/r19_lanes.txt``: accumulate-loop slack of every lane at SS and FF for each grade.
-- ``runs/r19_hold_ff.txt``: the worst hold paths at FF in both modes.
+- ``runs/r19_hold_ff.txt``: the 20 worst hold paths at FF in the functional mode.
 - ``runs/r19_endpoints.txt``: setup slack of every endpoint at SS at 909 ps on the routed database.
 - ``runs/final.png``: the layout picture of r19.
 

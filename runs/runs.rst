@@ -135,6 +135,15 @@ specification's uncertainty. Before the clock tree the clock is ideal. TNS is th
      - 0 beyond the stock classes
      - 33,846
      - 4,964
+   * - r19 (909 ps)
+     - GDS, ECO, sign-off of both grades with the release bars
+     - +48.1 (1.1 GHz), +139.1 (1.0 GHz)
+     - 0
+     - +2.1 (FF)
+     - 0
+     - 0 beyond the stock classes
+     - 33,846
+     - 4,964
 
 From r12 on, setup is timed at the 1.1 GHz grade's 909 ps, and rows that name a stage after routing give the
 figures that stage's extraction gave, unless they say sign-off. Run r03 is the clock-tree study on the
@@ -158,4 +167,5 @@ Records
 * r13 to r15: :doc:`r13_closure_1100`
 * r16 and r17: :doc:`r16_release_1100`
 * r18: :doc:`r18_area_recovery`
+* r19: :doc:`r19_release`
 * Build stamps: :doc:`build_stamps`
