@@ -696,7 +696,8 @@ Hold buffers
 A hold buffer is a cell that hold repair inserts, named ``hold`` and a number. ``make hold-report`` counts them
 by the class of path that they lie on. The bars are at most 5% of the scan links buffered, and at most 2,286
 hold buffers in all, release 1.0's count. The first routed run at the targets above, r18, placed 888, so the
-total is lowered to 1,000, which leaves the release build room for a few more ECO repairs than r18 needed.
+total is lowered to 1,000, which leaves the release build room for a few more ECO repairs than r18 needed. The
+release build r19 repeats r18 cell for cell, with the same 888.
 
 .. list-table:: Hold buffers by class
    :header-rows: 1
