@@ -12,9 +12,9 @@ sign-off configurations, ``signoff/mct.toml`` for the 1.0 GHz grade and ``signof
 functional constraints, the timing reports and the power and drop estimates are given for each grade.
 
 Every measured figure on this page names the run that made it, and a figure that depends on the period also
-names its grade. Run r17 is the release build of the block for release 1.1, closed at the 1.1 GHz grade's
+names its grade. Run r19 is the release build of the block for release 1.2, closed at the 1.1 GHz grade's
 period. Its figures come from the sign-off runs of both grades, the project's own checks and the views checks on
-that database, each run once for each grade. Both sign-offs of run r17 passed. After a rebuild, refresh the
+that database, each run once for each grade. Both sign-offs of run r19 passed. After a rebuild, refresh the
 figures from the same sources, which are named in each table.
 
 Hand-off folder
@@ -80,9 +80,9 @@ port paths of each grade's sign-off, see `Port budgets`_.
 
 One set of Liberty views serves both grades, because the arcs (setup and hold constraints, clock-to-output
 delays and the clock tree's delays) do not depend on the functional period. Built from one database at 1000 ps
-and at 909 ps, the views differ in one clock-tree figure, by 0.00006 ps. The set is written with ``core_clk`` at
-1000 ps. Time the block at your grade's period, with that grade's resolved functional constraints for the port
-budgets.
+and at 909 ps, the views of release 1.1 (run r17) differed in one clock-tree figure, by 0.00006 ps. The set of
+run r19 is written with ``core_clk`` at 1000 ps. Time the block at your grade's period, with that grade's
+resolved functional constraints for the port budgets.
 
 Each Liberty view is written in a session of its own corner. With several corners loaded, the fast view would
 take the slow clock-to-output and hide hold misses at the top. The views are written without driving cells on
@@ -93,7 +93,7 @@ Pins
 
 The signal pins sit on three edges. Along each edge, the pins of a bus are interleaved with their stream's
 control pins and are not in bit order, so take the position of each bit from the LEF. The pins and the abstract
-are the same in both grades, and the abstract of run r17 is identical to that of release 1.0.
+are the same in both grades, and the abstract of run r19 is identical to that of release 1.0.
 
 .. list-table::
    :header-rows: 1
@@ -184,7 +184,7 @@ The budgets count from the mean clock arrival at the block's registers, not from
 neighbour's registers must see that same arrival, or the difference comes out of the budget on that side (see
 `Clock`_).
 
-The table gives each port group's budget and its worst setup slack at SS in run r17 in each grade, with a
+The table gives each port group's budget and its worst setup slack at SS in run r19 in each grade, with a
 driver of ``BUFx4_ASAP7_75t_L`` on every input and the stated load on every output. The slacks are the views
 check's, which times the sign-off's database, parasitics and resolved constraints, and they equal the
 sign-off's worst slack for every group in both grades. Each stream port has 91 ps less slack at 1.1 GHz, which
@@ -199,68 +199,68 @@ of the period, 40% in and 50% out.
      - Input delay (ps)
      - Output delay (ps)
      - Load (fF)
-     - Setup slack, SS, 1.0 GHz, r17 (ps)
-     - Setup slack, SS, 1.1 GHz, r17 (ps)
+     - Setup slack, SS, 1.0 GHz, r19 (ps)
+     - Setup slack, SS, 1.1 GHz, r19 (ps)
    * - ``in_tdata``
      - 0 to 400
      -
      -
-     - 331.8
-     - 240.8
+     - 348.6
+     - 257.6
    * - ``in_tvalid``
      - 0 to 400
      -
      -
-     - 222.9
-     - 131.9
+     - 210.4
+     - 119.4
    * - ``in_tlast``
      - 0 to 400
      -
      -
-     - 357.0
-     - 266.0
+     - 356.0
+     - 265.0
    * - ``in_tready``
      -
      - 0 to 400
      - 4
-     - 299.5
-     - 208.5
+     - 234.3
+     - 143.3
    * - ``out_tdata``
      -
      - 0 to 500
      - 12
-     - 162.6
-     - 71.6
+     - 156.7
+     - 65.7
    * - ``out_tvalid``
      -
      - 0 to 500
      - 12
-     - 223.4
-     - 132.4
+     - 217.0
+     - 126.0
    * - ``out_tlast``
      -
      - 0 to 500
      - 12
-     - 142.1
-     - 51.1
+     - 139.1
+     - 48.1
    * - ``out_tready``
      - 0 to 500
      -
      -
-     - 184.5
-     - 93.5
+     - 148.7
+     - 57.7
    * - ``scan_in`` (functional mode)
      - 0 to 400 at 1.0 GHz, 0 to 363.6 at 1.1 GHz
      -
      -
-     - 356.9
-     - 302.3
+     - 332.4
+     - 277.8
    * - ``scan_out`` (functional mode)
      -
      - 0 to 500 at 1.0 GHz, 0 to 454.5 at 1.1 GHz
      - 4
-     - 257.2
-     - 211.7
+     - 259.2
+     - 213.7
 
 ``core_rst_n`` has no budget. It is bounded by a 400 ps path delay into the synchroniser in both grades, see
 `Reset`_.
@@ -271,7 +271,7 @@ What the Liberty view says
 The Liberty view gives a setup arc for every input and a clock-to-output arc for every output, both counted
 from an ideal edge at the ``core_clk`` pin. ``write_timing_model`` sets the on-chip variation derates aside, so
 the arcs are nominal delays of the SS corner. Apply your chip's derates to the view as to any cell. Note that a
-cell derate changes the clock-to-output arcs but not the setup and hold arcs, so in run r17 the setup arcs read
+cell derate changes the clock-to-output arcs but not the setup and hold arcs, so in run r19 the setup arcs read
 14 to 21 ps smaller at SS than the sign-off's derated port paths (last column below). The arcs are the same in
 both grades, and the period and budgets of your grade come from its resolved functional constraints.
 
@@ -279,10 +279,10 @@ both grades, and the period and budgets of your grade come from its resolved fun
 for each grade's sign-off run, checks that every output slack equals the sign-off's within 1 ps, then times the
 port paths again without derates and compares them bit by bit with the view. The check fails if any bit differs
 by more than 10 ps. That tolerance covers the view's ideal edges at its pins, where the port paths see the edge
-of the ``BUFx4`` driving cell on a clock net of about 20 fF, and the view's own extraction. In run r17 the
-setup arcs came within 1.0 ps of the port paths and the clock-to-output arcs within 5.6 ps, in both grades.
+of the ``BUFx4`` driving cell on a clock net of about 20 fF, and the view's own extraction. In run r19 the
+setup arcs came within 2.2 ps of the port paths and the clock-to-output arcs within 5.7 ps, in both grades.
 
-The worst bit of each group at SS in run r17, the same in both grades:
+The worst bit of each group at SS in run r19, the same in both grades:
 
 .. list-table::
    :header-rows: 1
@@ -296,64 +296,64 @@ The worst bit of each group at SS in run r17, the same in both grades:
      - Port paths, derated (ps)
    * - Setup
      - ``in_tdata``
-     - -26.2
-     - -25.3
-     - -1.0
-     - -7.4
+     - -38.9
+     - -39.5
+     - +0.6
+     - -22.6
    * - Setup
      - ``in_tvalid``
-     - 86.9
-     - 87.8
-     - -0.9
-     - 101.1
+     - 101.8
+     - 101.2
+     - +0.6
+     - 115.4
    * - Setup
      - ``in_tlast``
-     - -49.2
-     - -48.4
-     - -0.8
-     - -31.7
+     - -46.1
+     - -46.6
+     - +0.6
+     - -30.1
    * - Setup
      - ``out_tready``
-     - 20.3
-     - 19.6
-     - +0.7
-     - 40.8
+     - 55.8
+     - 53.6
+     - +2.2
+     - 77.1
    * - Setup
      - ``scan_in``
-     - -51.7
-     - -52.4
-     - -0.8
-     - -32.0
+     - -24.8
+     - -27.0
+     - +2.2
+     - -6.3
    * - Clock-to-output
      - ``in_tready`` at 4 fF
-     - 479.0
-     - 484.5
-     - -5.5
-     - 508.7
+     - 540.0
+     - 545.7
+     - -5.7
+     - 573.0
    * - Clock-to-output
      - ``out_tdata`` at 12 fF
-     - 514.5
-     - 519.7
-     - -5.6
-     - 545.7
+     - 519.5
+     - 524.5
+     - -5.7
+     - 550.7
    * - Clock-to-output
      - ``out_tvalid`` at 12 fF
-     - 457.0
-     - 461.7
+     - 462.4
+     - 467.0
      - -4.7
-     - 484.8
+     - 490.4
    * - Clock-to-output
      - ``out_tlast`` at 12 fF
-     - 534.3
-     - 539.2
+     - 536.3
+     - 541.2
      - -4.8
-     - 566.1
+     - 568.2
    * - Clock-to-output
      - ``scan_out`` at 4 fF
-     - 426.0
-     - 429.5
+     - 424.4
+     - 426.8
      - -4.5
-     - 451.0
+     - 448.2
 
 The views are written in functional mode, with ``scan_en`` held at 0. ``scan_en`` therefore has no arcs in
 the views, and ``scan_in`` and ``scan_out`` carry their functional-mode arcs only.
@@ -364,9 +364,17 @@ Clock
 ``core_clk`` is the only clock. Its pin is at the southwest corner, where the chip clock spine ends. Inside, a
 buffered trunk runs to the centre of the core and a balanced tree drives every register and macro clock pin.
 The clock nets that reach no register clock pin (the trunk, the upper levels of the tree and the memory clock
-nets) are routed on M6 and M7 with double spacing. Each memory is clocked by a buffer one level above the
-register leaf buffers, so the memories are clocked about one buffer stage ahead of their registers. In run r17
+nets) are routed on M6 and M7 with double spacing. In run r19 these are 61 nets, and 2,686 um of their
+2,904 um of wire lies on M6 and M7 (routed database). Each memory is clocked by a buffer one level above the
+register leaf buffers, so the memories are clocked about one buffer stage ahead of their registers. In run r19
 a memory clock pin was the earliest of the block at every corner (own clock report).
+
+The constraints derate the memories' setup and hold checks by 10%, as they derate the memories' delays, so a
+memory input's 50 ps hold time is judged as 55 ps. The memory clock's lead covers that hold time only in part,
+and hold repair makes up the rest with the kit's ``HB4xp67`` delay cells. Run r19 has 888 hold buffers, all
+``HB4xp67``, and 676 of them lie in the paths to memory inputs (``make hold-report``, both grades). Hold at FF
+is +2.1 ps in run r19, on the memory input ``pair[3].u_store_a/u_macro/wdata_in[0]``, and every other endpoint
+has 8.0 ps or more (sign-off and hold report, both grades).
 
 The tree is the same in both grades. The own clock report ran once for each grade, with that grade's sign-off
 parasitics, and both runs gave the figures below. Both sign-offs give the same mean arrival at the port
@@ -377,49 +385,53 @@ registers.
    :widths: 10 24 18 24 24
 
    * - Corner
-     - Insertion, min to max (mean), r17 own clock report (ps)
-     - Skew, r17 own clock report (ps)
-     - Mean arrival at the port registers, r17 sign-off (ps)
-     - Clock tree in the r17 view, rising edge from the pin (ps)
+     - Insertion, min to max (mean), r19 own clock report (ps)
+     - Skew, r19 own clock report (ps)
+     - Mean arrival at the port registers, r19 sign-off (ps)
+     - Clock tree in the r19 view, rising edge from the pin (ps)
    * - SS
-     - 234.6 to 281.8 (260.4)
-     - 47.2
+     - 236.9 to 279.7 (260.4)
+     - 42.8
      - 254.0
-     - 191.7 to 243.8
+     - 193.1 to 241.0
    * - TT
-     - 172.3 to 211.1 (193.2)
-     - 38.8
+     - 174.4 to 209.7 (193.3)
+     - 35.3
      - 188.8
-     - 146.9 to 189.5
+     - 148.5 to 187.7
    * - FF
-     - 137.9 to 172.2 (155.9)
-     - 34.3
+     - 139.7 to 171.2 (156.1)
+     - 31.4
      - 152.6
-     - 121.1 to 158.5
+     - 122.6 to 157.1
 
 The specification's limits are 350 ps of insertion and 80 ps of skew at every corner. The insertion figures
 are nominal, over all 5,083 register and macro clock pins, and the mean arrival is taken over the 324 registers
-on port paths (run r17). Both count from the clock source through the ``BUFx4_ASAP7_75t_L`` driving cell that
-the constraints put on ``core_clk``, whose edge reaches the clock net's first load 30.9 ps (early) to 35.9 ps
-(late) after the source at SS (run r17, views check in both grades). The latest of the port registers sees its
-clock 21.6 ps after their mean at SS, 17.4 ps at TT and 15.4 ps at FF (run r17 sign-off, both grades). The
+on port paths (run r19). Both count from the clock source through the ``BUFx4_ASAP7_75t_L`` driving cell that
+the constraints put on ``core_clk``, whose edge reaches the clock net's first load 31.6 ps (early) to 36.7 ps
+(late) after the source at SS (run r19, views check in both grades). The latest of the port registers sees its
+clock 20.3 ps after their mean at SS, 16.6 ps at TT and 14.9 ps at FF (run r19 sign-off, both grades). The
 Liberty views give the tree from an ideal edge at the pin as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` on ``core_clk``, with the derates set aside.
 
 The clock-tree stage estimates the trunk and the upper levels of the tree with the resistance and capacitance
 that extraction gives their double-spaced M6 and M7 wires (0.126 fF/um, and 18 ohm/um with the via stacks).
-The M5 wire model used before read the insertion at SS 13 to 16% above extraction. In run r17 the tree stage
-estimated 302.8 ps at most and 276.0 ps on average at SS with derates, against 294.4 and 271.7 ps after
-extraction in the final stage. The tree was therefore built and repaired on an estimate within 3% of the
-routed tree. The run record "Closure at 1.1 GHz" compares the two models in its section "Clock tree".
+The M5 wire model used before read the insertion at SS 13 to 16% above extraction. In run r19 the tree stage
+estimated 301.4 ps at most and 275.6 ps on average at SS with derates, against 292.5 and 272.2 ps after
+extraction in the final stage. The tree was therefore built and repaired on an estimate 3.0% above the routed
+tree at its latest sink and 1.2% above it on average. The run record "Closure at 1.1 GHz" compares the two
+models in its section "Clock tree".
 
 The block coder is on the same spine and exchanges ``out_tdata``, ``out_tvalid``, ``out_tlast`` and
 ``out_tready`` with this block. Balance the spine so that the block coder's registers on those paths see their
 clock at the arrival of this block's port registers, that is, the spine's arrival at the ``core_clk`` pin plus
 the block's mean port-register arrival from its pin. The same holds for the front end on the west edge. A
-mismatch of the two arrivals moves the budget from one side of the interface to the other, and a late
-neighbour costs hold margin on the paths into this block, which has 11.7 ps of hold slack at FF in both grades
-(run r17 sign-off). Time the chip with the views or flat and check hold at FF across both interfaces.
+mismatch of the two arrivals moves the budget from one side of the interface to the other. A neighbour that
+sees its clock early costs hold margin on the paths into this block, and one that sees it late costs hold
+margin on the paths out of it. In run r19 the paths from the stream inputs have 27.8 ps of hold slack at FF or
+more, those from ``scan_in`` 17.8 ps or more, and those to the outputs 62.1 ps or more, in both grades
+(sign-off and timing reports). The block's worst hold slack at FF, 2.1 ps, lies inside the block on a memory
+input and is not a port path. Time the chip with the views or flat and check hold at FF across both interfaces.
 
 Reset
 -----
@@ -466,7 +478,7 @@ Test
      - Chain outputs. Chain k ends at ``scan_out[k]``.
 
 Every register is on a chain except the two flip-flops of the reset synchroniser, 5,071 scan flip-flops in
-all (run r17). The macros are not on the chains, so their contents are not tested through scan. The clock-tree
+all (run r19). The macros are not on the chains, so their contents are not tested through scan. The clock-tree
 stage puts each chain in a new order once the tree is built and writes the final order to
 ``build/flow/scan_chains_cts.txt``, one line for each flip-flop with its chain, position, instance and whether
 its output is inverted with respect to the chain's input. The file that the scan stitching stage writes,
@@ -480,8 +492,8 @@ according to its count of inverting stages. Set your expected shift-out data fro
    :widths: 25 25 50
 
    * - Chain
-     - Flip-flops, r17
-     - ``scan_out[k]`` against ``scan_in[k]``, r17
+     - Flip-flops, r19
+     - ``scan_out[k]`` against ``scan_in[k]``, r19
    * - 0
      - 633
      - Inverted
@@ -489,16 +501,16 @@ according to its count of inverting stages. Set your expected shift-out data fro
      - 634 each
      - Not inverted
 
-A shift through every chain passed on the final netlist of run r17 (own scan shift check, run once for each
+A shift through every chain passed on the final netlist of run r19 (own scan shift check, run once for each
 grade with the same result), with 2,600 or 2,601 bits checked for each chain and no mismatch.
 
 Shift runs at 100 MHz on ``core_clk`` in both grades. In shift mode, ``scan_in`` has an input delay of at most
 4.0 ns and ``scan_out`` an output delay of at most 5.0 ns with a 4 fF load, counted like the functional budgets
-from the mean clock arrival. At SS in run r17 the shift mode's worst setup slack is 357.2 ps and its worst hold
-slack 27.9 ps, and 11.7 ps at FF, the same in the sign-offs of both grades. ``scan_en`` is held at a constant in
-both modes (1 in shift, 0 in functional operation), so no mode times its transitions through the enable tree to
-the scan multiplexers and clock gates. Give it a full shift period to settle before the next active edge of
-``core_clk``.
+from the mean clock arrival. At SS in run r19 the shift mode's worst setup slack is 354.2 ps and its worst hold
+slack 27.1 ps, and 2.1 ps at FF on the same memory input as in functional mode, the same in the sign-offs of
+both grades. ``scan_en`` is held at a constant in both modes (1 in shift, 0 in functional operation), so no
+mode times its transitions through the enable tree to the scan multiplexers and clock gates. Give it a full
+shift period to settle before the next active edge of ``core_clk``.
 
 Power
 -----
@@ -520,33 +532,38 @@ pins within the chip's limit less the block's share.
    :widths: 40 30 30
 
    * - Figure (estimate)
-     - 1.0 GHz, r17 sign-off
-     - 1.1 GHz, r17 sign-off
+     - 1.0 GHz, r19 sign-off
+     - 1.1 GHz, r19 sign-off
    * - Power on the workload run, TT
-     - 87.22 mW
-     - 95.73 mW
+     - 86.51 mW
+     - 94.95 mW
    * - Of which in the ten macros
      - 69.87 mW
-     - 76.68 mW
+     - 76.67 mW
    * - Static drop, ``VDD``
-     - 1.54% (10.8 mV)
-     - 1.70% (11.9 mV)
+     - 1.39% (9.70 mV)
+     - 1.52% (10.7 mV)
    * - Static drop, ``VSS``
-     - 1.32% (9.22 mV)
-     - 1.45% (10.1 mV)
+     - 1.23% (8.62 mV)
+     - 1.35% (9.47 mV)
 
 The drop was analysed with every M9 supply pin at its ideal voltage, so the drop from the chip's bumps to those
 pins comes on top. Every power and drop figure of the block is an estimate, because the SRAM views are
 abstracts with typical data only. The analysis counts each macro as its Liberty power plus the specification's
 figure for the grade, 4 mW for each coefficient bank and 1.5 mW for each vector store at 1.0 GHz (20 mW for the
 ten macros), scaled with the clock to 4.4 mW and 1.65 mW at 1.1 GHz (22 mW). Each grade's workload run
-clocks the testbench at that grade's period. In run r17 the macros' Liberty power was 49.87 mW at 1.0 GHz and
-54.68 mW at 1.1 GHz. ``README.txt`` in the hand-off folder lists each macro's share for each grade, read from
+clocks the testbench at that grade's period. In run r19 the macros' Liberty power was 49.87 mW at 1.0 GHz and
+54.67 mW at 1.1 GHz. ``README.txt`` in the hand-off folder lists each macro's share for each grade, read from
 that grade's power report.
 
 Open items
 ----------
 
-- Hold at FF has 11.7 ps of margin in both sign-offs of run r17. The chip's own clock arrival at the block and
-  at its neighbours decides the hold margin across the interface, so check it at the chip level.
+- Hold at FF has 2.1 ps of margin in both sign-offs of run r19, on the memory input
+  ``pair[3].u_store_a/u_macro/wdata_in[0]``, below the ECO stage's 8 ps target. Every other endpoint has 8.0 ps
+  or more, and the sign-off's check already holds the 8 ps hold uncertainty and the memories' derated 55 ps hold
+  time. That input lies inside the block, so the chip's clock arrival does not change its margin.
+- At the ports, hold at FF has 27.8 ps of margin on the paths from the stream inputs, 17.8 ps from ``scan_in``
+  and 62.1 ps to the outputs in run r19 (see `Clock`_). The chip's own clock arrival at the block and at its
+  neighbours decides the hold margin across the interface, so check it at the chip level.
 - The Liberty views carry no on-chip variation derates (see `What the Liberty view says`_).

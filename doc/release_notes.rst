@@ -127,6 +127,11 @@ Figures of the release
 
 The groups are the sign-off's power figures, which add up to the total, and leakage is part of each group.
 
+The port paths lost setup slack against release 1.1. At 1.1 GHz ``out_tready`` fell from 93.5 to 57.7 ps and
+``in_tvalid`` from 131.9 to 119.4 ps, since each input now passes one ``HB4xp67`` for hold, and ``in_tready`` fell
+from 208.5 to 143.3 ps, which was not analysed further. The worst port path, ``out_tlast``, keeps 48.1 ps, and
+the integration notes give every port group.
+
 Open items
 ~~~~~~~~~~
 
