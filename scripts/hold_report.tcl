@@ -1,6 +1,7 @@
 # Worst hold paths and hold buffers of the mct block
 
 source scripts/timing_session.tcl
+source scripts/trace.tcl
 set mode [session_env HOLD_MODE func]
 set corner [session_env HOLD_CORNER FF]
 set count [session_env HOLD_PATHS 20]
@@ -60,33 +61,7 @@ if {!$buffers} {
 
 # Classify the hold buffers, traced through buffers to their endpoints and back to their startpoints
 set block [ord::get_db_block]
-proc is_buffer {inst} {
-  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-  expr {$cell ne "NULL" && [$cell is_buffer]}
-}
-set ::registers {}
-foreach cell [all_registers -cells] {
-  dict set ::registers [[sta::sta_to_db_inst $cell] getName] 1
-}
-proc is_register {inst} {
-  dict exists $::registers [$inst getName]
-}
-proc input_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-proc output_iterm {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+find_registers
 
 # Return {kind name} for each load behind the buffers: port, macro, si, d (other register input) or logic
 proc trace_forward {inst} {
@@ -113,41 +88,6 @@ proc trace_forward {inst} {
     }
   }
   return $loads
-}
-
-# Return {kind name buffers} for the driver ahead of the buffers: port, macro, register, logic or none
-proc trace_backward {inst} {
-  set buffers [list $inst]
-  while 1 {
-    set net [[input_iterm $inst] getNet]
-    if {$net eq "NULL"} {
-      return [list none "" $buffers]
-    }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} {
-        return [list port [$bterm getName] $buffers]
-      }
-    }
-    set driver NULL
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "NULL"} {
-      return [list none "" $buffers]
-    }
-    set inst [$driver getInst]
-    set name [$inst getName]/[[$driver getMTerm] getName]
-    if {[[$inst getMaster] isBlock]} {
-      return [list macro $name $buffers]
-    } elseif {[is_register $inst]} {
-      return [list register $name $buffers $inst]
-    } elseif {![is_buffer $inst]} {
-      return [list logic $name $buffers]
-    }
-    lappend buffers $inst
-  }
 }
 
 # Take the startpoint or endpoint of the worst hold path through a pin where logic hides it
@@ -180,7 +120,7 @@ foreach inst [$block getInsts] {
   if {![$inst isPlaced] || [$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
   incr placed
   set name [$inst getName]
-  if {[regexp {(^|/)hold\d+$} $name]} {
+  if {[is_hold $name]} {
     lappend holds $inst
   } elseif {[string match HB* [$master getName]] || ([is_buffer $inst] && [$master getName] eq $::env(HOLD_BUF_CELL))} {
     lappend others $inst
@@ -194,7 +134,7 @@ if {![llength $holds]} {
 set outside {}
 foreach inst $others {
   set loads [trace_forward $inst]
-  if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^(si|d) }]] == 0 && [lindex [trace_backward $inst] 0] eq "register"} {
+  if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^(si|d) }]] == 0 && [lindex [trace_back [input_iterm $inst] INPUT] 0] eq "register"} {
     lappend outside [$inst getName]
     puts "hold: [$inst getName] ([[$inst getMaster] getName]) lies between a flop and only D or SI pins but is not named hold<number>"
   }
@@ -208,7 +148,7 @@ set traced 0
 foreach inst $holds {
   dict incr masters [[$inst getMaster] getName]
   set loads [trace_forward $inst]
-  lassign [trace_backward $inst] start_kind start_name
+  lassign [trace_back [input_iterm $inst] INPUT] start_kind
   set end_kinds [lsort -unique [lmap load $loads {lindex $load 0}]]
   if {![llength $end_kinds]} {
     session_fail "hold buffer [$inst getName] drives nothing"
@@ -255,31 +195,7 @@ set leaves {buffered,same 0 buffered,different 0 plain,same 0 plain,different 0}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
   if {$si eq "NULL" || ![is_register $inst]} continue
-  set net [$si getNet]
-  if {$net eq "NULL"} {
-    incr unknown
-    continue
-  }
-  set driver NULL
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq "NULL"} {
-    incr heads [expr {[llength [$net getBTerms]] > 0}]
-    incr unknown [expr {[llength [$net getBTerms]] == 0}]
-    continue
-  }
-  set first [$driver getInst]
-  if {[is_register $first]} {
-    set start [list register [$first getName] {} $first]
-  } elseif {[is_buffer $first]} {
-    set start [trace_backward $first]
-  } else {
-    set start [list logic [$first getName] {}]
-  }
-  lassign $start kind name chain launch_flop
+  lassign [trace_back $si INPUT] kind driver chain
   if {$kind eq "port"} {
     incr heads
     continue
@@ -288,12 +204,12 @@ foreach inst [$block getInsts] {
     continue
   }
   incr links
-  set launch [$launch_flop findITerm CLK]
+  set launch [[$driver getInst] findITerm CLK]
   set capture [$inst findITerm CLK]
   set same [expr {[$launch getNet] eq [$capture getNet]}]
   set has_hold 0
   foreach buffer $chain {
-    if {[regexp {(^|/)hold\d+$} [$buffer getName]]} {
+    if {[is_hold [$buffer getName]]} {
       set has_hold 1
     }
   }

@@ -1,6 +1,7 @@
 # Memory input pins and ingress ports of the mct block
 
 source scripts/timing_session.tcl
+source scripts/trace.tcl
 set ::session_tag memory
 set corner [session_env MEMORY_CORNER FF]
 set folder [session_env MEMORY_INPUTS_DIR build/reports/memory_inputs]
@@ -31,24 +32,6 @@ set block [ord::get_db_block]
 set period [get_property [get_clocks core_clk] period]
 puts [format "memory: core_clk at %.1f ps" $period]
 
-proc is_buffer {inst} {
-  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-  expr {$cell ne "NULL" && [$cell is_buffer]}
-}
-
-proc is_hold {name} {
-  regexp {(^|/)hold\d+$} $name
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
 # Name the unit that launches a path from its startpoint
 proc launch_unit {name} {
   set name [string map {\\ ""} $name]
@@ -70,25 +53,6 @@ proc launch_unit {name} {
     return port
   }
   return [lindex [split $name /] 0]
-}
-
-proc median {values} {
-  set values [lsort -real $values]
-  set count [llength $values]
-  if {!$count} {
-    return ""
-  }
-  if {$count % 2} {
-    return [lindex $values [expr {$count / 2}]]
-  }
-  expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
-}
-
-proc number {value format} {
-  if {$value eq ""} {
-    return -
-  }
-  format $format $value
 }
 
 proc worst {values} {
@@ -123,30 +87,6 @@ proc unit_paths {pin side cap} {
     }
   }
   return $worst
-}
-
-# Take the midpoint of the early and late arrival of the rising clock at a clock pin, as the mean arrival does
-proc clock_arrival {pin} {
-  set early ""
-  set late ""
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop\)} [$path tag]]} continue
-      set time [sta::time_sta_ui [$path arrival]]
-      if {$side eq "min"} {
-        set early [expr {$early eq "" ? $time : min($early, $time)}]
-      } else {
-        set late [expr {$late eq "" ? $time : max($late, $time)}]
-      }
-    }
-    $paths finish
-  }
-  if {$early eq "" || $late eq ""} {
-    session_fail "no propagated core_clk arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
 }
 
 # Read the library check time off a full report of the worst path to a pin
@@ -185,11 +125,7 @@ if {![llength $pins]} {
 }
 puts "memory: [llength $pins] memory input pins"
 
-# Find the registers by instance name
-set ::registers {}
-foreach cell [all_registers -cells] {
-  dict set ::registers [[sta::sta_to_db_inst $cell] getName] 1
-}
+find_registers
 
 # Time every pin by launching unit
 set rows {}
@@ -198,17 +134,8 @@ foreach entry $pins {
   set name [get_full_name $pin]
 
   # Trace back through buffers to the gate that drives the pin
-  set direct {}
-  set net [$iterm getNet]
-  set source NULL
-  while {$net ne "NULL" && [set driver [net_driver $net]] ne "NULL"} {
-    set source [$driver getInst]
-    if {![is_buffer $source] || [dict exists $::registers [$source getName]]} break
-    if {[is_hold [$source getName]]} {
-      lappend direct [string map {\\ ""} [$source getName]]
-    }
-    set net [[lindex [lmap input [$source getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}] 0] getNet]
-  }
+  lassign [trace_back $iterm {}] kind driver buffers
+  set direct [lmap buffer $buffers {expr {[is_hold [$buffer getName]] ? [string map {\\ ""} [$buffer getName]] : [continue]}}]
   set cone [lmap cell [get_fanin -to $pin -flat -only_cells] {
     expr {[is_hold [get_full_name $cell]] ? [get_full_name $cell] : [continue]}
   }]
@@ -216,10 +143,10 @@ foreach entry $pins {
   # Count a pin tied to a constant apart, and require a timed path to every other pin
   set units [unit_paths $pin $side $path_cap]
   if {![dict size $units]} {
-    if {$source eq "NULL" || [llength [lmap input [$source getITerms] {expr {[$input isInputSignal] ? $input : [continue]}}]]} {
+    if {$kind eq "none" || [input_iterm [$driver getInst]] ne "NULL"} {
       session_fail "no timed path reaches $name"
     }
-    lappend rows [list $memory $master $bus $name tied "" [string map {\\ ""} [$source getName]] "" [join $direct ,] [join $cone ,]]
+    lappend rows [list $memory $master $bus $name tied "" [string map {\\ ""} [[$driver getInst] getName]] "" [join $direct ,] [join $cone ,]]
     continue
   }
   dict for {unit path} $units {
@@ -280,7 +207,7 @@ if {$corner eq "FF"} {
       set nets [lrange $nets 1 end]
       foreach iterm [$net getITerms] {
         set load [$iterm getInst]
-        if {![$iterm isInputSignal] || ![is_buffer $load] || [dict exists $::registers [$load getName]]} continue
+        if {![$iterm isInputSignal] || ![is_buffer $load] || [is_register $load]} continue
         if {[is_hold [$load getName]]} {
           lappend direct [$load getName]
         }

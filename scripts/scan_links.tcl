@@ -1,6 +1,7 @@
 # Scan links of the mct block
 
 source scripts/timing_session.tcl
+source scripts/trace.tcl
 set ::session_tag scanlinks
 set corner [session_env SCAN_LINKS_CORNER FF]
 set folder [session_env SCAN_LINKS_DIR build/reports/scan_links]
@@ -42,25 +43,7 @@ file mkdir $folder
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-proc is_buffer {inst} {
-  set cell [sta::find_liberty_cell [[$inst getMaster] getName]]
-  expr {$cell ne "NULL" && [$cell is_buffer]}
-}
-
-# Find the registers by instance name
-set ::registers {}
-foreach cell [all_registers -cells] {
-  dict set ::registers [[sta::sta_to_db_inst $cell] getName] 1
-}
-
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
+find_registers
 
 # Name the unit of an instance: a lane belongs to the tile of its pair
 proc region {name} {
@@ -231,49 +214,6 @@ proc routed_path {net from to} {
   return -1
 }
 
-# Take the midpoint of the early and late arrival of the rising clock at a clock pin, as the mean arrival does
-proc clock_arrival {pin} {
-  set early ""
-  set late ""
-  foreach side {min max} {
-    set paths [[lindex [$pin vertices] 0] path_iterator rise $side]
-    while {[$paths has_next]} {
-      set path [$paths next]
-      if {![regexp {^\S+ \S+ \S+ core_clk \^ \(clock prop\)} [$path tag]]} continue
-      set time [sta::time_sta_ui [$path arrival]]
-      if {$side eq "min"} {
-        set early [expr {$early eq "" ? $time : min($early, $time)}]
-      } else {
-        set late [expr {$late eq "" ? $time : max($late, $time)}]
-      }
-    }
-    $paths finish
-  }
-  if {$early eq "" || $late eq ""} {
-    session_fail "no propagated core_clk arrival at [get_full_name $pin]"
-  }
-  expr {($early + $late) / 2.0}
-}
-
-proc median {values} {
-  set values [lsort -real $values]
-  set count [llength $values]
-  if {!$count} {
-    return ""
-  }
-  if {$count % 2} {
-    return [lindex $values [expr {$count / 2}]]
-  }
-  expr {([lindex $values [expr {$count / 2 - 1}]] + [lindex $values [expr {$count / 2}]]) / 2.0}
-}
-
-proc number {value format} {
-  if {$value eq ""} {
-    return -
-  }
-  format $format $value
-}
-
 # Find the neighbours of each unit on a grid of bins, each owned by the unit with the most cell area in it
 set core [$block getCoreArea]
 set bin [expr {round($bin_um * $dbu)}]
@@ -353,34 +293,14 @@ set heads {}
 set unknown {}
 foreach inst [$block getInsts] {
   set si [$inst findITerm SI]
-  if {$si eq "NULL" || ![dict exists $::registers [$inst getName]]} continue
-  set load $si
-  set hops {}
-  set buffers {}
-  set start ""
-  while {[set net [$load getNet]] ne "NULL"} {
-    if {[llength [$net getBTerms]]} {
-      set start [list port [[lindex [$net getBTerms] 0] getName]]
-      break
-    }
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} break
-    lappend hops [list $net $driver $load]
-    set source [$driver getInst]
-    if {[dict exists $::registers [$source getName]]} {
-      set start [list register $source $driver]
-      break
-    }
-    if {![is_buffer $source]} break
-    lappend buffers $source
-    set load [lindex [lmap iterm [$source getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
-  }
-  if {$start eq ""} {
-    lappend unknown [$inst getName]
-  } elseif {[lindex $start 0] eq "port"} {
-    dict set heads [$inst getName] [lindex $start 1]
+  if {$si eq "NULL" || ![is_register $inst]} continue
+  lassign [trace_back $si {INPUT OUTPUT INOUT FEEDTHRU}] kind driver buffers hops
+  if {$kind eq "port"} {
+    dict set heads [$inst getName] [$driver getName]
+  } elseif {$kind eq "register"} {
+    dict set links [$inst getName] [list [$driver getInst] $driver $si $hops $buffers]
   } else {
-    dict set links [$inst getName] [list [lindex $start 1] [lindex $start 2] $si $hops $buffers]
+    lappend unknown [$inst getName]
   }
 }
 if {[llength $unknown]} {
@@ -455,7 +375,7 @@ dict for {name link} $links {
   }
 
   # Take the hold buffers' cell delays off the slack
-  set hold_names [lsearch -all -inline -regexp [lmap buffer $buffers {$buffer getName}] {(^|/)hold\d+$}]
+  set hold_names [lmap buffer $buffers {expr {[is_hold [$buffer getName]] ? [$buffer getName] : [continue]}}]
   set bare_slack $slack
   if {[llength $hold_names]} {
     set arrivals {}
