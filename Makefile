@@ -39,6 +39,8 @@ include flow/handoff.mk
 include scripts/own_checks.mk
 include scripts/reports.mk
 include scripts/recovery_reports.mk
+include eco/wraps/sources.mk
+include eco/wraps/wraps.mk
 
 .PHONY: test model cases bench mutants early early-ci fourstate signoff signoff-record signoff-release handoff clean
 

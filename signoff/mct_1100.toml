@@ -1,5 +1,5 @@
 # mct sign-off, 1.1 GHz grade
-include = ["signoff/mct_1100.limits.toml", "signoff/mct_common.toml"]
+include = ["signoff/mct_1100.limits.toml", "signoff/mct_common.toml", "signoff/mct_release.toml"]
 design = "design.json"
 
 # Modes at this grade's functional period; the constraints take it from CORE_CLK_PERIOD_PS

@@ -1,10 +1,5 @@
 # mct sign-off settings shared by both speed grades
 
-[files]
-synth = "build/flow/results/asap7/mct/base/1_2_yosys.v"
-odb = "build/flow/eco.odb"
-gds = "build/flow/eco.gds"
-
 # Stream ports in shift mode keep their functional budgets
 [[timing.port]]
 name = "in_*"
@@ -65,12 +60,3 @@ needs = ["build/flow/global_place.odb", "build/flow/detail_place.odb", "build/fl
 build = "cp build/flow/global_place.odb build/flow/detail_place.odb"
 command = "make check-floorplan"
 says = "check FAIL scan_chains"
-
-# Committed views, rebuilt by make views
-[[rebuilt]]
-committed = "views/mct.lef"
-built = "build/flow/views/mct.lef"
-
-[[rebuilt]]
-committed = "views/*.lib"
-built = "build/flow/views/*.lib"
