@@ -33,6 +33,11 @@ step signoff-function signoff run signoff/mct.toml -j "$cores" --only lock,desig
 # Lock and design entry of the 1.1 GHz grade: the copies of the locked files, its locked limits and design.json
 step signoff-lock-1100 signoff run signoff/mct_1100.toml --only lock,design --out build/signoff/lock-1100
 
+# Patched model, cases and testbench of the wraps ECO on the patched RTL
+step wraps-model make wraps-model
+step wraps-cases make wraps-cases
+step wraps-bench make wraps-bench
+
 # Four-state reset simulation
 step fourstate scripts/fourstate.sh
 

@@ -86,7 +86,9 @@ The test command that CI runs is
 
 It checks the reference model and the generated cases, runs the testbench, coverage and mutants through
 `signoff run signoff/mct.toml --only lock,design,bench,coverage,mutants`, runs `signoff run
-signoff/mct_1100.toml --only lock,design`, runs the four-state reset simulation, takes the flow through global
+signoff/mct_1100.toml --only lock,design`, checks the patched model and cases of the wraps ECO and runs the
+patched testbench on the patched RTL through `signoff run signoff/mct_wraps.toml --only lock,design,bench`, runs the
+four-state reset simulation, takes the flow through global
 placement and scan stitching, holds that database to the floorplan and scan targets, and runs `signoff run
 --early` of both `signoff/mct.toml` and `signoff/mct_1100.toml` on it. It takes about ten minutes on 15 cores.
 
