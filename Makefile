@@ -73,32 +73,56 @@ early-ci: ci-flow
 fourstate:
 	scripts/fourstate.sh
 
-# Build to GDS and the views, run the whole sign-off of each grade on the same database, one after the other,
-# then for each grade the project's own checks at its period and the check of the Liberty view against its port
-# paths, then the reports of every grade and the hand-off folder, which read the sign-offs' parasitics. Every
-# step runs; the target fails if a verdict or a check failed. The flags are set per target, because a variable
-# given on make's command line reaches the flow's settings and would rerun every stage.
+# Release 1.3: the wraps ECO's database, signed off under its own grades, with its own views, reports and
+# hand-off folder. These overrides reach only the submakes of the checks below, never a flow stage.
+WRAPS_GRADES = mct_wraps mct_1100_wraps
+WRAPS_RUN ?= r20
+WRAPS_VIEWS_DIR = $(FLOW_BUILD)/views_wraps
+WRAPS_SET = GRADES="$(WRAPS_GRADES)" VIEWS_ODB=$(WRAPS_ODB) VIEWS_DIR=$(WRAPS_VIEWS_DIR) HANDOFF_ODB=$(WRAPS_ODB) \
+  HANDOFF_GDS=$(WRAPS_GDS) HANDOFF_DIR=$(FLOW_BUILD)/handoff_wraps HANDOFF_RUN=$(WRAPS_RUN) REPORT_ODB=$(WRAPS_ODB)
+
+# The checks of one release, as a shell fragment: its grades, database, netlist, scan chains, the overrides of
+# its submakes, its four-state design description and the folder of that simulation. Every step runs and adds
+# its name to $$failed when it fails.
+define release_checks
+for grade in $(1); do \
+  echo "signoff: signoff run signoff/$$grade.toml into $(SIGNOFF_ROOT)/$$grade"; \
+  signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ROOT)/$$grade $(SIGNOFF_FLAGS) \
+    || failed="$$failed signoff:$$grade"; \
+done; \
+for grade in $(1); do \
+  $(SUBMAKE) own-checks GRADE=$$grade OWN_ODB=$(2) OWN_NETLIST=$(3) OWN_SPEF_DIR=$(SIGNOFF_ROOT)/$$grade/parasitics \
+    SCAN_CHAINS_FILE=$(4) $(5) || failed="$$failed own-checks:$$grade"; \
+  $(SUBMAKE) views-check GRADE=$$grade $(5) || failed="$$failed views-check:$$grade"; \
+  $(SUBMAKE) views-fault GRADE=$$grade $(5) || failed="$$failed views-fault:$$grade"; \
+done; \
+$(SUBMAKE) reports $(5) || failed="$$failed reports:$(firstword $(1))"; \
+$(SUBMAKE) handoff-folder $(5) || failed="$$failed handoff:$(firstword $(1))"; \
+FOURSTATE_DESIGN=$(6) FOURSTATE_OUT=$(7) scripts/fourstate.sh || failed="$$failed fourstate:$(firstword $(1))"
+endef
+
+# Build release 1.2's database and views and the wraps ECO's database, then for each release: the whole sign-off
+# of each grade on its database, one after the other, then for each grade the project's own checks at its period
+# and the check of the Liberty view against its port paths, then the reports of every grade, the hand-off folder
+# and the four-state simulation. The ECO's views are built before its sign-off, which compares them with the
+# committed ones. Every step runs; the target fails if a verdict or a check failed. The flags are set per target,
+# because a variable given on make's command line reaches the flow's settings and would rerun every stage.
 signoff-record: SIGNOFF_FLAGS = --record
 signoff-release: SIGNOFF_FLAGS = --release
-signoff signoff-record signoff-release: eco views
+signoff signoff-record signoff-release: eco views wraps
 	@failed=""; \
-	for grade in $(GRADES); do \
-	  echo "signoff: signoff run signoff/$$grade.toml into $(SIGNOFF_ROOT)/$$grade"; \
-	  signoff run signoff/$$grade.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_ROOT)/$$grade $(SIGNOFF_FLAGS) \
-	    || failed="$$failed signoff:$$grade"; \
-	done; \
-	for grade in $(GRADES); do \
-	  $(SUBMAKE) own-checks GRADE=$$grade OWN_ODB=$(ECO_ODB) OWN_NETLIST=$(FLOW_BUILD)/eco.v \
-	    OWN_SPEF_DIR=$(SIGNOFF_ROOT)/$$grade/parasitics SCAN_CHAINS_FILE=$(FLOW_BUILD)/scan_chains_cts.txt \
-	    || failed="$$failed own-checks:$$grade"; \
-	  $(SUBMAKE) views-check GRADE=$$grade || failed="$$failed views-check:$$grade"; \
-	  $(SUBMAKE) views-fault GRADE=$$grade || failed="$$failed views-fault:$$grade"; \
-	done; \
-	$(SUBMAKE) reports || failed="$$failed reports"; \
-	$(SUBMAKE) handoff-folder || failed="$$failed handoff"; \
-	scripts/fourstate.sh || failed="$$failed fourstate"; \
+	echo "signoff: release 1.2, $(ECO_ODB)"; \
+	$(call release_checks,$(GRADES),$(ECO_ODB),$(FLOW_BUILD)/eco.v,$(FLOW_BUILD)/scan_chains_cts.txt,,design.json,build/fourstate); \
+	echo "signoff: release 1.3, $(WRAPS_ODB)"; \
+	$(SUBMAKE) views $(WRAPS_SET) || failed="$$failed views:wraps"; \
+	$(call release_checks,$(WRAPS_GRADES),$(WRAPS_ODB),$(FLOW_BUILD)/wraps.v,$(WRAPS_SCAN_CHAINS),$(WRAPS_SET),eco/wraps/design.json,build/fourstate_wraps); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS $(GRADES), own checks, views checks, reports, hand-off and four-state simulation"
+	echo "signoff: PASS $(GRADES) $(WRAPS_GRADES), own checks, views checks, reports, hand-off folders and four-state simulations"
+
+# Views of the ECO's database, which its sign-off compares with views/wraps
+.PHONY: wraps-views
+wraps-views: wraps
+	@$(SUBMAKE) views $(WRAPS_SET)
 
 # Targets of one grade, run for every grade when GRADE is not given; each grade runs even if another failed
 ifeq ($(GRADE),)

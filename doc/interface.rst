@@ -337,11 +337,46 @@ any later group's bit is merged.
      - Saturating at 255.
    * - 79:48
      - reserved
-     - 0
+     - 0 in release 1.2. Release 1.3 uses bits 55:48, as below.
 
 If the request's ``clear`` bit is 1, the three error counters are cleared right after the snapshot is taken,
 and the sticky wrap flag is cleared right after it is read for this packet. ``groups`` is never cleared except
 by reset.
+
+Status beat of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 counts the groups that wrapped. Bits 47:0 are as in release 1.2; bits 79:48 become:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Release 1.2
+     - Release 1.3
+   * - 55:48
+     - reserved, 0
+     - ``wraps``: the number of RESULT packets that left with their ``wrap`` bit set since reset or the last
+       clear, saturating at 255.
+   * - 79:56
+     - reserved, 0
+     - reserved, 0
+
+``wraps`` is read and cleared exactly as the sticky wrap flag is:
+
+* Read point. ``wraps`` is read when the status packet leaves, after the RESULT of every earlier DATA packet
+  has left and been counted, and before any later RESULT is counted. Back-to-back STATUS requests with no
+  RESULT between them read the same value, unless the first one clears it.
+* Clear. If the request's ``clear`` bit is 1, ``wraps`` is cleared right after it is read for this packet,
+  together with the sticky wrap flag. A wrapped RESULT that leaves after a clearing status packet is counted
+  from 0, so a STATUS after it reads 1.
+* Saturation. The count stops at 255 and stays there, however many more groups wrap, until a clear or a
+  reset.
+* Reset. Reset sets ``wraps`` to 0, as it sets the sticky flag to 0, also while the stream buffers' clocks
+  are gated.
+
+The sticky wrap flag (bit 4) is 1 exactly when ``wraps`` is not 0. Release 1.3 changes no port, packet
+length, header or other field.
 
 Ordering and contention
 -----------------------

@@ -874,6 +874,126 @@ Every change to the RTL, the constraints or the flow must keep ``signoff/mct.tom
 rebuilt database, with no pending row of its own. A miss of the 1.1 GHz grade is listed in ``signoff/pending``
 under ``mct_1100`` alone.
 
+Functional ECO (release 1.3)
+----------------------------
+
+Release 1.3 adds ``wraps`` to the status beat (see the :doc:`interface` page, "Status beat of release 1.3") by
+an ECO on release 1.2's routed database (run r19), as a late change reaches a block whose views chip integration
+already holds. Every placed cell, the clock tree and the wiring of every net that the change does not touch stay as
+released, so only the change itself has to be closed.
+
+Frozen design
+~~~~~~~~~~~~~
+
+The RTL, testbench, model, cases, constraints and flow of release 1.2 stay as they are, so ``make`` still rebuilds
+r19's database (``build/flow/eco.odb``), and ``signoff/mct.toml`` and ``signoff/mct_1100.toml`` still judge it.
+The change lives in ``eco/wraps/``:
+
+* ``rtl.patch``, ``model.patch`` and ``tb.patch``, with the regenerated case files in ``cases/``, which ``make``
+  applies to a copy of the sources in ``build/wraps/src`` whenever their content changes;
+* ``cone_diff.py``, which finds the gates that differ;
+* ``edit.tcl``, ``repair.tcl`` and ``route.tcl``, the two stages on the routed database;
+* ``design.json``, the design description that points the sign-off at the patched copy.
+
+``make wraps`` builds the ECO's database ``build/flow/wraps.odb`` and its GDS from r19's, and
+``signoff/mct_wraps.toml`` and ``signoff/mct_1100_wraps.toml`` judge it with the same locked limits as
+``mct`` and ``mct_1100``.
+
+Method
+~~~~~~
+
+#. Netlist. The patched RTL is synthesised with the release's synthesis script and settings. That netlist is the
+   ECO's ``files.synth``, against which the equivalence check proves the ECO's database. ``cone_diff.py``
+   simulates the patched netlist and r19's routed netlist on 4,096 random values of their shared registers and
+   inputs, and finds the registers whose next state differs (the eight count flip-flops, new, and bits 55:48 of
+   the two egress buffer entries, changed). It copies only the gates of their fan-in cones whose function r19
+   lacks, and joins every other input to an existing net that carries the same function, when every pin of that
+   net lies inside the region below. Otherwise the gate is copied further back, and a net that reaches outside
+   the region is joined only where a register or an input port drives it, since a register's cone is not copied.
+#. Edit (``eco/wraps/edit.tcl``). The copied gates and count flip-flops are created, each joined input goes to
+   the nearest driver of its signal, the changed registers take their new inputs, and gates that no longer drive
+   anything are swept back from the changed registers. Every start cell is LOCKED around the legalisation of the
+   new cells, and keeps its master, so only new cells move. Fill cells inside the region are lifted first and put
+   back under their own names wherever no new cell sits; new fill closes the remaining gaps.
+#. Clock and scan. The count flip-flops take the clock net and scan enable of ``sticky_wrap``, a leaf of the
+   ungated ``core_clk`` branch, so the count takes its reset while the stream buffers' clocks are gated, and the
+   tree gains no buffer and no level. They are stitched into the scan link that passes nearest, in the order
+   that adds the least wire.
+#. Routing. Only the nets whose pins changed, and the nets with a wire or via on M1 to M3 over a new cell, are
+   routed again (the rule of the ECO stage, see `Hold repair`_). The stage fails on any routing violation left.
+#. Repair (``eco/wraps/repair.tcl``). On the extracted edited database, setup and hold are repaired only at the
+   endpoints of the new and changed cones and at the scan links stitched again, to the ECO stage's hold target
+   (``HOLD_MARGIN_ECO``, 8 ps), by hold buffers at those load pins. No start cell is resized and no other
+   endpoint is repaired, so r19's figures outside the change stand as released, its worst hold of 2.1 ps at FF
+   at a store's write-data input among them. The nets that the repair changed are routed again under the same
+   rule, and the stage fails on any violation left.
+
+Region
+~~~~~~
+
+The change may touch the egress column from the macro array's east edge to the core's, x 147.215 to
+155.736 um, and from y 8 to 60 um: the
+stream buffer's entries for bits 48 to 55 (y 10 to 21 um), the sticky flag (148.0, 48.6 um) and the job queue
+(y 57.5 um), with 2 um to spare at each end (``WRAPS_REGION_SOUTH`` and ``WRAPS_REGION_NORTH`` in
+``eco/wraps/wraps.mk``).
+
+Own targets
+~~~~~~~~~~~
+
+These targets are set from the change's size and r19's database, and the ECO's run record reports each of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Reason
+   * - Logic cells added
+     - At most 110, all inside the region: 8 count flip-flops, the copied gates, and at most 10 repair buffers
+     - The count, its increment, saturation and clear, and eight status terms need about 90 gates at the
+       release's synthesis settings
+   * - Fill cells added and removed
+     - Only inside the region
+     - Fill under a new cell is removed; new fill closes the gaps
+   * - Logic cells removed
+     - Only gates that drive nothing after the change, all inside the region, at most 40
+     - The old status terms of bits 55:48 drove the constant 0
+   * - Start cells resized
+     - 0
+     - Repair adds buffers only
+   * - Start cells moved
+     - 0
+     - Every start cell is locked around legalisation
+   * - Nets rerouted
+     - At most 600, each with a changed pin or a wire over a new cell on M1 to M3
+     - The region holds about 2,000 nets; a new cell covers the wires of about 4
+   * - Nets outside the region that gain a pin
+     - None but at a register output
+     - The cones stop at registers, and joins go to the nearest driver
+   * - New flip-flops
+     - 8, on the clock leaf of ``sticky_wrap``, with no clock gate between them and ``core_clk``, in one chain
+     - The count has no enable and must take its reset while the stream gates are shut
+   * - Scan chains
+     - Eight, within 10% of each other in length; the shift simulation passes through every chain
+     - As in release 1.2
+   * - Clock tree
+     - No new clock buffer; insertion at most 350 ps and skew at most 80 ps at SS, TT and FF over registers and
+       memories
+     - As in release 1.2
+   * - Timing
+     - Setup and hold positive at SS and FF in both modes at both grades; the worst slack of each path group
+       against r19's, with any change outside the egress column explained
+     - The change must not move r19's figures outside the region
+   * - Other
+     - LEF equal to release 1.0's, SLVT at most 28% of the cells, IR drop and power (estimates) reported
+       against r19
+     - As in release 1.2
+
+The ECO configurations carry a ``[frozen]`` table with r19's database as start. They keep ports, pins, pin order
+and outline, keep placement but for the cells listed as exceptions, and list the clock-tree changes (the eight
+new sinks) with their reason. The sign-off reports the figures ``cells_added``, ``cells_removed``,
+``cells_resized``, ``cells_moved`` and ``nets_rerouted``.
+
 Verification plan
 -----------------
 

@@ -25,8 +25,8 @@ load_ff = 4.0
 
 # Constraints of each mode as resolved on the routed tree; shift runs at 10 ns in both grades
 [[rebuilt]]
-committed = "views/wraps/mct_func.sdc"
-built = "build/flow/views_wraps/mct_func.sdc"
+committed = "views/wraps/mct_wraps_func.sdc"
+built = "build/flow/views_wraps/mct_wraps_func.sdc"
 
 [[rebuilt]]
 committed = "views/wraps/mct_shift.sdc"

@@ -13,3 +13,11 @@ built = "build/flow/views_wraps/mct.lef"
 [[rebuilt]]
 committed = "views/wraps/*.lib"
 built = "build/flow/views_wraps/*.lib"
+
+# The ECO starts from release 1.2's routed database. Ports, pins, outline, placement and clock tree stay as
+# released but for the exceptions, which the run record lists one by one.
+[frozen]
+start = "build/flow/eco.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = []
+reason = "to be listed"

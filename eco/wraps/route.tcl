@@ -129,6 +129,8 @@ proc route_changed {label rerouted_file} {
   set rerouted {}
   set kept 0
   set crossing 0
+  set single 0
+  set cleared 0
   foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} continue
@@ -146,6 +148,17 @@ proc route_changed {label rerouted_file} {
       set changed 1
       incr crossing
     }
+    # A net with fewer than two pins has nothing to route: it loses any wire and is counted apart
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$pins < 2} {
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr cleared
+      } else {
+        incr single
+      }
+      continue
+    }
     if {$changed || $wire eq "NULL"} {
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -155,7 +168,7 @@ proc route_changed {label rerouted_file} {
       incr kept
     }
   }
-  puts "wraps: $label keeps the wires of $kept nets and routes [llength $rerouted] nets ($crossing of them over a new or changed cell)"
+  puts "wraps: $label keeps the wires of $kept nets and routes [llength $rerouted] nets of two pins or more ($crossing of them over a new or changed cell); $single nets of fewer than two pins have no wire, and $cleared lost theirs"
 
   # Route globally with the global-route stage's layers, then the nets without wires in detail
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(CLOCK_TRUNK_LAYERS)
