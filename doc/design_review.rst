@@ -6,7 +6,8 @@ Each row below is a fault found by working a concrete case through the plan, wit
 design work, rows S1 to S4 from later cases held against the plan, and rows C1 to C5 from closure of the routed
 block at 1.0 GHz. Rows G1 to G4 came from the review of the plan for the 1.1 GHz grade, and rows G5 to G8 from
 the review of the architecture changes made to close that grade. Rows H1 to H5 came from the review of the plan
-to recover the hold buffers of release 1.1 on the same layout.
+to recover the hold buffers of release 1.1 on the same layout. Rows E1 to E4 came from the review of the plan for
+the wraps ECO of release 1.3 on release 1.2's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -295,3 +296,40 @@ to recover the hold buffers of release 1.1 on the same layout.
      - The 10% derate applies to the memories' checks too, each toward the harder side, so that the flow and
        both grades' sign-off judge a memory input's hold at 55 ps at FF.
      - Memory-input report of r17 and r18 (library hold time 55.00 ps at FF), sign-off of both grades in r19
+   * - E1
+     - The ECO stage repairs hold on the whole design to 8 ps. r19's database already holds one endpoint at
+       2.1 ps at FF (a store's write-data input in lane pair 3), so the repair would start there, on the far
+       side of the lane array, before any change is made, add cells and reroute nets outside the change, and
+       move r19's figures.
+     - high
+     - The repair stage of the ECO times only the endpoints of the new and changed cones and the scan links
+       stitched again, and buffers only at those load pins; r19's figures outside the change stand as released.
+     - The ECO's lists of added cells and rerouted nets with their places, and the hold report at FF against
+       r19 (run r20, ``runs/r20_wraps_eco.rst``)
+   * - E2
+     - "The nearest leaf" for the new flip-flops can be a leaf under the egress stream buffer's clock gate, which
+       passes no edge while reset holds its ready low. The count would then miss its synchronous reset, and the
+       first STATUS after a reset would report the old count. Equivalence would fail too, because the count has
+       no enable.
+     - high
+     - The flip-flops hang on the leaf of ``sticky_wrap``, a leaf of the ungated branch, with no clock gate
+       between it and ``core_clk``.
+     - The patched bench's reset run (a reset in mid-traffic with a count of 5, then a STATUS); the ECO's clock
+       net of the new flip-flops and the own clock report (run r20)
+   * - E3
+     - The plan let resized start cells move, but the frozen-placement check fails on any moved start cell, and
+       a resized cell held in place can overlap its neighbour.
+     - medium
+     - Start cells keep their masters and repair adds buffers only; a start cell that must be resized is
+       counted in the targets and listed under the exceptions with its reason.
+     - The ``[frozen]`` figures ``cells_resized`` and ``cells_moved`` (run r20)
+   * - E4
+     - Copying the changed registers' whole fan-in cones by register name reaches the reset synchroniser's
+       output (the root of the reset tree) and the sequencer's pointers, through the status beat's select.
+       Those nets would gain pins and be rerouted across the die. The changed registers are also 24, not 8: the
+       count and bits 55:48 of both egress buffer entries.
+     - high
+     - Only the gates that differ are taken (count, increment, saturation, clear and the status term of bits
+       55:48), and their inputs join an existing net only where every pin of that net lies inside the egress
+       region, or where a register drives it.
+     - The ECO's list of nets whose pins changed, with the place of their pins (run r20)

@@ -8,7 +8,7 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set out $::env(WRAPS_BUILD)
-source $out/edits.tcl
+source $::env(WRAPS_EDITS)
 note_start
 
 # Find a cell or net by the name that Yosys prints, with the escaped brackets that the database keeps

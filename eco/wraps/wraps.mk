@@ -57,7 +57,7 @@ $(WRAPS_BUILD)/edits.tcl: $(WRAPS_BUILD)/edits.hash
 
 # Edit, place, clock, stitch and route; then repair at the change and route again
 WRAPS_SESSION = set -a; . $(FLOW_VARS); set +a; export FLOW_BUILD=$(FLOW_BUILD) WRAPS_BUILD=$(WRAPS_BUILD) \
-  SCAN_CHAINS_FILE=$(FLOW_BUILD)/scan_chains_cts.txt WRAPS_SCAN_CHAINS=$(WRAPS_SCAN_CHAINS); \
+  SCAN_CHAINS_FILE=$(FLOW_BUILD)/scan_chains_cts.txt WRAPS_SCAN_CHAINS=$(WRAPS_SCAN_CHAINS) WRAPS_EDITS=$(WRAPS_BUILD)/edits.tcl; \
   openroad -exit -no_init -threads $(ROUTE_THREADS) eco/wraps/$(1).tcl > $(FLOW_BUILD)/logs/wraps_$(1).log 2>&1 \
   || (grep -v -e read_liberty -e STA-1212 -e STA-1140 $(FLOW_BUILD)/logs/wraps_$(1).log | tail -30; exit 1); \
   grep -h -e '^wraps:' $(FLOW_BUILD)/logs/wraps_$(1).log || true
