@@ -19,5 +19,15 @@ built = "build/flow/views_wraps/*.lib"
 [frozen]
 start = "build/flow/eco.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
-reason = "to be listed"
+except = [
+  "u_egress.wraps*",
+  "u_egress.u_skid._0814_", "u_egress.u_skid._0816_", "u_egress.u_skid._0818_", "u_egress.u_skid._0820_",
+  "u_egress.u_skid._0823_", "u_egress.u_skid._0825_", "u_egress.u_skid._0828_", "u_egress.u_skid._0830_",
+  "u_egress.u_skid._1015_", "u_egress.u_skid._1018_", "u_egress.u_skid._1021_", "u_egress.u_skid._1024_",
+  "u_egress.u_skid._1028_", "u_egress.u_skid._1031_", "u_egress.u_skid._1035_", "u_egress.u_skid._1038_",
+  "u_egress._3542_", "u_egress._3543_", "u_egress._3566_", "u_egress._3567_", "u_egress._3588_",
+  "u_egress._3589_", "u_egress._3591_", "u_egress._3592_", "u_egress._3594_", "u_egress._3595_",
+  "u_egress._3601_", "u_egress._3602_", "u_egress._3604_", "u_egress._3605_", "u_egress._4286_",
+  "u_egress._4287_",
+]
+reason = "u_egress.wraps* are the eight count flip-flops that the change adds, new sinks on the clock leaf of sticky_wrap; the other 32 are the old gates of the next state of the stream buffer's entry bits 48 to 55, which the copied cones replace; they drive nothing after the change, and the edit stage removes them (build/wraps/edit_changes.txt)"
