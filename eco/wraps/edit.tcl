@@ -275,7 +275,10 @@ set file [open $::env(SCAN_CHAINS_FILE)]
 set chains {}
 while {[gets $file line] >= 0} {
   if {[regexp {^\s*(#|$)} $line]} continue
-  lassign $line chain position name inverted
+  # Keep each name as written, with its escaped brackets, since a Tcl list would drop the backslashes
+  if {![regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> chain position name inverted]} {
+    error "wraps: unparsed line in $::env(SCAN_CHAINS_FILE): $line"
+  }
   dict lappend chains $chain [list $position $name $inverted]
 }
 close $file
