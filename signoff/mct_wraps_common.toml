@@ -14,13 +14,31 @@ built = "build/flow/views_wraps/mct.lef"
 committed = "views/wraps/*.lib"
 built = "build/flow/views_wraps/*.lib"
 
-# The ECO starts from release 1.2's routed database. Ports, pins, outline, placement and clock tree stay as
-# released but for the exceptions, which the run record lists one by one.
+# The ECO starts from release 1.2's routed database. Ports, pins, outline, placement, clock tree and every cell's
+# connections stay as released but for the exceptions, which the run record lists one by one.
 [frozen]
 start = "build/flow/eco.odb"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
 except = [
   "u_egress.wraps*",
+  "wraps_hold_*",
+  "lane[1].u_lane.u_multiplier.product[6]$_DFF_P_",
+  "u_egress.u_skid.entry_data[0][48]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][49]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][50]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][51]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][52]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][53]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][54]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][55]$_DFFE_PN_",
+  "u_egress.u_skid.entry_data[0][129]$_DFFE_PP_",
+  "u_egress.u_skid.entry_data[0][130]$_DFFE_PP_",
+  "u_egress.u_skid.entry_data[0][131]$_DFFE_PP_",
+  "u_egress.u_skid.entry_data[0][132]$_DFFE_PP_",
+  "u_egress.u_skid.entry_data[0][133]$_DFFE_PP_",
+  "u_egress.u_skid.entry_data[0][134]$_DFFE_PP_",
+  "u_egress.u_skid.entry_data[0][135]$_DFFE_PP_",
+  "u_egress.u_skid.entry_data[0][136]$_DFFE_PP_",
   "u_egress.u_skid._0814_", "u_egress.u_skid._0816_", "u_egress.u_skid._0818_", "u_egress.u_skid._0820_",
   "u_egress.u_skid._0823_", "u_egress.u_skid._0825_", "u_egress.u_skid._0828_", "u_egress.u_skid._0830_",
   "u_egress.u_skid._1015_", "u_egress.u_skid._1018_", "u_egress.u_skid._1021_", "u_egress.u_skid._1024_",
@@ -30,4 +48,4 @@ except = [
   "u_egress._3601_", "u_egress._3602_", "u_egress._3604_", "u_egress._3605_", "u_egress._4286_",
   "u_egress._4287_",
 ]
-reason = "u_egress.wraps* are the eight count flip-flops that the change adds, new sinks on the clock leaf of sticky_wrap; the other 32 are the old gates of the next state of the stream buffer's entry bits 48 to 55, which the copied cones replace; they drive nothing after the change, and the edit stage removes them (build/wraps/edit_changes.txt)"
+reason = "u_egress.wraps* are the cells that the change adds: the eight count flip-flops, new sinks on the clock leaf of sticky_wrap, and the copied gates; wraps_hold_* is the hold buffer of the repair stage; entry_data bits 48 to 55 of both stream buffer entries take their next state from the copied gates; product[6] of lane 1 takes its scan input from the last count flip-flop, which is stitched into its link; the other 32 are the old gates of those entry bits' next state, which drive nothing after the change and which the edit stage removes (build/wraps/edit_changes.txt)"
