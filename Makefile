@@ -41,6 +41,7 @@ include scripts/reports.mk
 include scripts/recovery_reports.mk
 include eco/wraps/sources.mk
 include eco/wraps/wraps.mk
+include scripts/wraps_rtl.mk
 
 .PHONY: test model cases bench mutants early early-ci fourstate signoff signoff-record signoff-release handoff clean
 
@@ -116,8 +117,10 @@ signoff signoff-record signoff-release: eco views wraps
 	echo "signoff: release 1.3, $(WRAPS_ODB)"; \
 	$(SUBMAKE) views $(WRAPS_SET) || failed="$$failed views:wraps"; \
 	$(call release_checks,$(WRAPS_GRADES),$(WRAPS_ODB),$(FLOW_BUILD)/wraps.v,$(WRAPS_SCAN_CHAINS),$(WRAPS_SET),eco/wraps/design.json,build/fourstate_wraps); \
+	$(SUBMAKE) wraps-rtl-check || failed="$$failed wraps-rtl-check"; \
+	$(SUBMAKE) wraps-rtl-fault || failed="$$failed wraps-rtl-fault"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS $(GRADES) $(WRAPS_GRADES), own checks, views checks, reports, hand-off folders and four-state simulations"
+	echo "signoff: PASS $(GRADES) $(WRAPS_GRADES), own checks, views checks, reports, hand-off folders, four-state simulations and the ECO's egress proof"
 
 # Views of the ECO's database, which its sign-off compares with views/wraps
 .PHONY: wraps-views
