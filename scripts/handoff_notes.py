@@ -14,6 +14,7 @@ REPORTS = [
     "ir/VDD.log", "ir/VSS.log", "ir/VDD.voltage.csv", "ir/VSS.voltage.csv",
 ]
 CORNERS = ["SS", "TT", "FF"]
+PENDING = "signoff/pending"
 
 # What each macro is in the engine, for the power table
 MACRO_ROLES = {"fakeram_256x128": "coefficient bank", "fakeregfile_32x46": "vector store"}
@@ -62,7 +63,10 @@ def check_signoff(grade, signoff, odb, gds, reports):
     report = json.load(open(os.path.join(signoff, "report.json")))
     if report.get("name") != grade:
         fail(f"{signoff} holds the sign-off of {report.get('name')}, not of grade {grade}")
-    if report.get("verdict") != "PASS":
+    open_items = []
+    if report.get("verdict") == "OPEN":
+        open_items = tool_faults(grade, signoff, report)
+    elif report.get("verdict") != "PASS":
         fail(f"{signoff} holds verdict {report.get('verdict')}, not PASS")
     for path in (odb, gds):
         judged = report.get("inputs", {}).get(path)
@@ -74,8 +78,48 @@ def check_signoff(grade, signoff, odb, gds, reports):
     signed = report.get("figures", {}).get("period_ns")
     if signed is None or abs(signed * 1000.0 - period) > 0.01:
         fail(f"{signoff} signed off a period of {signed} ns, not the {period:g} ps of signoff/{grade}.toml")
-    print(f"handoff: {signoff} passed grade {grade} at {period:g} ps on {odb} and {gds}")
-    return report, period
+    if open_items:
+        print(f"handoff: {signoff} is open for grade {grade} at {period:g} ps on {odb} and {gds}, only on faults of the "
+              f"sign-off command: {', '.join(key for key, _ in open_items)}")
+    else:
+        print(f"handoff: {signoff} passed grade {grade} at {period:g} ps on {odb} and {gds}")
+    return report, period, open_items
+
+
+# An open verdict is handed off only where every failed item has a pending row that names a fault of the command
+def tool_faults(grade, signoff, report):
+    rows = {}
+    if os.path.isfile(PENDING):
+        for line in open(PENDING):
+            if line.strip() and not line.startswith("#"):
+                key, _, reason = line.strip().partition(" ")
+                rows[key] = reason.strip()
+    faults = []
+    for check, result in report.get("checks", {}).items():
+        if result.get("status") in ("pass", "na", "n/a", "not applicable"):
+            continue
+        failed = [entry["name"] for entry in result.get("items", []) if entry.get("status") not in ("pass", "na", "n/a")]
+        if not failed:
+            fail(f"{signoff} has check {check} at {result.get('status')} with no failed item")
+        for name in failed:
+            key = f"{grade}:{check}:{name}"
+            reason = rows.get(key, "")
+            if not reason.startswith("tool:"):
+                fail(f"{signoff} is open on {key}, which {PENDING} does not list as a fault of the sign-off command")
+            faults.append((key, reason))
+    if not faults:
+        fail(f"{signoff} holds verdict OPEN with no failed item")
+    return faults
+
+
+# Limits file that a grade's configuration includes
+def configured_limits(grade):
+    included = tomllib.load(open(f"signoff/{grade}.toml", "rb")).get("include", [])
+    included = [included] if isinstance(included, str) else included
+    limits = [path for path in included if path.endswith(".limits.toml")]
+    if len(limits) != 1:
+        fail(f"signoff/{grade}.toml includes {len(limits)} limits files, not one")
+    return limits[0]
 
 
 # The kit has one set of extraction rules, so every grade's sign-off must have extracted the same parasitics
@@ -156,13 +200,30 @@ def power_section(grade):
 def notes(grades, odb, run, views_period):
     first = grades[0]
     width = max(len(grade["grade"]) for grade in grades) + 2
+    opened = [grade for grade in grades if grade["open"]]
     lines = [
         f"mct hand-off, run {run}",
         "",
         f"Built by 'make handoff' from {odb} (sha256 {first['report']['inputs'][odb]}).",
-        f"The one layout is signed off in {len(grades)} speed grades, each by its own configuration, and every",
-        "sign-off below passed on this database and GDS:",
-        "",
+    ]
+    if opened:
+        lines += [
+            f"The one layout is judged in {len(grades)} speed grades, each by its own configuration. It is NOT signed",
+            "off: each sign-off below ended SIGNOFF OPEN on this database and GDS, and every item that failed is",
+            "listed in signoff/pending as a fault of the sign-off command, with the check that stands in:",
+            "",
+        ]
+        for grade in opened:
+            for key, reason in grade["open"]:
+                lines += [f"  {key}", f"    {reason}"]
+        lines += ["", "Every other check of each sign-off passed:", ""]
+    else:
+        lines += [
+            f"The one layout is signed off in {len(grades)} speed grades, each by its own configuration, and every",
+            "sign-off below passed on this database and GDS:",
+            "",
+        ]
+    lines += [
         f"  {'grade':{width}} {'frequency':9}  {'period':>7}  {'configuration':26} {'sign-off report':30} sign-off run",
     ]
     for grade in grades:
@@ -175,7 +236,7 @@ def notes(grades, odb, run, views_period):
         "",
         "Files",
         "",
-        "  mct.gds                  layout, a copy of the signed-off GDS",
+        "  mct.gds                  layout, a copy of the GDS that the sign-offs judged",
         "  mct.lef                  abstract for placement and routing at the top",
         "  mct.v                    netlist without physical-only cells",
         f"  mct_SS.spef, _TT, _FF    parasitics that the sign-offs timed, from grade {first['grade']}; the kit has one set",
@@ -222,7 +283,7 @@ def main():
                         help="a grade and the folder of its sign-off run, one a grade")
     parser.add_argument("--reports", action="store_true")
     parser.add_argument("--limits", action="append", default=[], metavar="GRADE=FILE",
-                        help="the grade's limits file; default signoff/GRADE.limits.toml")
+                        help="the grade's limits file; default the one that signoff/GRADE.toml includes")
     parser.add_argument("--views-period-ps", type=float, default=1000.0,
                         help="functional period at which the Liberty views were written")
     parser.add_argument("--run")
@@ -238,9 +299,10 @@ def main():
         grade, _, signoff = entry.partition("=")
         if not grade or not signoff:
             fail(f"--signoff {entry} is not GRADE=FOLDER")
-        report, period = check_signoff(grade, signoff, arguments.odb, arguments.gds, arguments.reports or arguments.out)
-        grades.append({"grade": grade, "signoff": signoff, "report": report, "period": period,
-                       "limits": limits.get(grade, f"signoff/{grade}.limits.toml")})
+        report, period, open_items = check_signoff(grade, signoff, arguments.odb, arguments.gds,
+                                                   arguments.reports or arguments.out)
+        grades.append({"grade": grade, "signoff": signoff, "report": report, "period": period, "open": open_items,
+                       "limits": limits.get(grade) or configured_limits(grade)})
     if arguments.reports or arguments.out:
         check_parasitics(grades)
     if arguments.out:
