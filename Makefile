@@ -80,7 +80,8 @@ WRAPS_GRADES = mct_wraps mct_1100_wraps
 WRAPS_RUN ?= r20
 WRAPS_VIEWS_DIR = $(FLOW_BUILD)/views_wraps
 WRAPS_SET = GRADES="$(WRAPS_GRADES)" VIEWS_ODB=$(WRAPS_ODB) VIEWS_DIR=$(WRAPS_VIEWS_DIR) HANDOFF_ODB=$(WRAPS_ODB) \
-  HANDOFF_GDS=$(WRAPS_GDS) HANDOFF_DIR=$(FLOW_BUILD)/handoff_wraps HANDOFF_RUN=$(WRAPS_RUN) REPORT_ODB=$(WRAPS_ODB)
+  HANDOFF_GDS=$(WRAPS_GDS) HANDOFF_DIR=$(FLOW_BUILD)/handoff_wraps HANDOFF_RUN=$(WRAPS_RUN) REPORT_ODB=$(WRAPS_ODB) \
+  SCAN_CHAINS_FILE=$(WRAPS_SCAN_CHAINS)
 
 # The checks of one release, as a shell fragment: its grades, database, netlist, scan chains, the overrides of
 # its submakes, its four-state design description and the folder of that simulation. Every step runs and adds

@@ -1,6 +1,65 @@
 Release notes
 =============
 
+Release 1.3 (not signed off)
+----------------------------
+
+Release 1.3 adds ``wraps`` to bits 55:48 of the status beat: the number of RESULT packets that left with their
+``wrap`` bit set since reset or the last clear, saturating at 255, read and cleared as the sticky wrap flag is
+(see the :doc:`interface` page). The change is an ECO on release 1.2's routed database r19. Every start cell keeps
+its place and master, the clock tree keeps its 332 buffers, and the wires of every net outside the change stay as
+released. The pins, outline and LEF are release 1.0's, so a top that holds release 1.2's LEF and views needs only
+the new Liberty views of ``views/wraps/``.
+
+Release 1.3 is not signed off, and release 1.2 stays the product. Both ECO configurations end ``SIGNOFF OPEN`` on
+the ``rtl`` check alone, which ``signoff/pending`` lists as a fault of the sign-off command. Its hand-off folder
+(``build/flow/handoff_wraps``) is built from r20's database and says so.
+
+What changed
+~~~~~~~~~~~~
+
+* ``eco/wraps/`` holds the RTL, model and testbench patches and the regenerated cases, which ``make`` applies to a
+  copy of the sources. The release's RTL, testbench, model, cases and flow are unchanged, and release 1.2's
+  database rebuilds byte for byte.
+* The patched netlist is compared with r19's on random values, and only the gates that differ are copied: 89
+  gates and 8 flip-flops, with 32 old gates swept. The flip-flops hang on the ungated leaf of ``sticky_wrap`` and
+  join scan chain 7.
+* The ECO's stages route again only the nets whose pins changed and those over a new cell, and repair only the
+  endpoints of the change, with one hold buffer.
+* ``signoff/mct_wraps.toml`` and ``signoff/mct_1100_wraps.toml`` judge the ECO's database with the patched bench,
+  with a ``[frozen]`` table that keeps placement, clock tree and every cell's connections but for the change.
+* ``make signoff`` builds and judges both releases. ``make wraps-rtl-check`` proves the egress gates of the patched
+  netlist equal to the patched RTL, and stands in for the ``rtl`` check on the ECO's database.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - r20
+     - ``make eco views wraps`` in a clean checkout of 257287d with an empty build folder, continued at e1ffdd5 and
+       53873c7 after two faults of the ECO scripts (``runs/r20_wraps_eco.rst``), then ``make signoff-record`` at
+       ac7996b, brought to 5df1237 before the ECO's sign-offs
+     - ``SIGNOFF PASS mct: 30 passed`` and ``SIGNOFF PASS mct_1100: 30 passed`` (not applicable: frozen, antenna,
+       levels, record), with own checks, views checks, reports, hand-off folder and four-state simulation passed.
+       ``SIGNOFF OPEN mct_wraps: 30 passed; open: rtl`` and ``SIGNOFF OPEN mct_1100_wraps: 30 passed; open: rtl``
+       (not applicable: antenna, levels, record), with own checks and the four-state simulation passed
+   * - r20, second build
+     - ``make eco views wraps`` from an empty build folder in another checkout
+     - the same r19 database, ECO database and views, byte for byte
+
+Figures of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Setup at SS is +139.5 ps at 1.0 GHz and +48.5 ps at 1.1 GHz, hold +26.7 ps at SS and +2.2 ps at FF, with 33,912
+placed cells of 4,972.3 um2. The ECO added 98 cells, removed 32, resized and moved none, and routed 424 nets again.
+Clock insertion, skew, IR drop and power equal release 1.2's. ``runs/r20_wraps_eco.rst`` compares every path group
+with r19.
+
 Release 1.2
 -----------
 

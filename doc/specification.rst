@@ -991,7 +991,9 @@ These targets are set from the change's size and r19's database, and the ECO's r
 
 The ECO configurations carry a ``[frozen]`` table with r19's database as start. They keep ports, pins, pin order
 and outline, keep placement but for the cells listed as exceptions, and list the clock-tree changes (the eight
-new sinks) with their reason. The sign-off reports the figures ``cells_added``, ``cells_removed``,
+new sinks) with their reason. They also keep every cell's connections, but for the new cells, the 16 changed
+registers, the scan input of the flip-flop after the stitched link and the removed gates, so the sign-off shows
+that the rest of the netlist is r19's. The sign-off reports the figures ``cells_added``, ``cells_removed``,
 ``cells_resized``, ``cells_moved`` and ``nets_rerouted``.
 
 Verification plan

@@ -144,6 +144,15 @@ specification's uncertainty. Before the clock tree the clock is ideal. TNS is th
      - 0 beyond the stock classes
      - 33,846
      - 4,964
+   * - r20 (909 ps)
+     - wraps ECO on r19's database, sign-off of both ECO grades (open on the rtl check, a fault of the command)
+     - +48.5 (1.1 GHz), +139.5 (1.0 GHz)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 beyond the stock classes
+     - 33,912
+     - 4,972
 
 From r12 on, setup is timed at the 1.1 GHz grade's 909 ps, and rows that name a stage after routing give the
 figures that stage's extraction gave, unless they say sign-off. Run r03 is the clock-tree study on the
@@ -168,4 +177,5 @@ Records
 * r16 and r17: :doc:`r16_release_1100`
 * r18: :doc:`r18_area_recovery`
 * r19: :doc:`r19_release`
+* r20: :doc:`r20_wraps_eco`
 * Build stamps: :doc:`build_stamps`

@@ -15,13 +15,20 @@ on the west side of their lane-pair tiles, and the lanes coloured one by one.
 
 ## Status
 
-Release 1.2. The routed database of run r19 is signed off under both grades: `signoff run signoff/mct.toml
---release` (1.0 GHz) and `signoff run signoff/mct_1100.toml --release` (1.1 GHz) gave `SIGNOFF PASS` at
-commit 45d72ad. Run r19 started from a clean checkout with an empty build folder, and its own checks, the
-check of the Liberty view against each grade's port paths, the hand-off folder and the four-state simulation
-passed on the same database. Release 1.2 recovers the hold buffers of release 1.1 on the same RTL, outline, pins,
-macros, power grid and LEF. The runs are recorded in `runs/`, and the release notes, which also describe
-releases 1.1 (run r17, commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
+Release 1.2 is the product. The routed database of run r19 is signed off under both grades: `signoff run
+signoff/mct.toml --release` (1.0 GHz) and `signoff run signoff/mct_1100.toml --release` (1.1 GHz) gave `SIGNOFF
+PASS` at commit 45d72ad, and the release 1.3 build r20 rebuilt that database and its views byte for byte from a
+clean checkout and passed both sign-offs again. Release 1.2 recovers the hold buffers of release 1.1 on the same
+RTL, outline, pins, macros, power grid and LEF. The runs are recorded in `runs/`, and the release notes, which also
+describe releases 1.1 (run r17, commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
+
+Release 1.3 is built but not signed off. It adds `wraps`, the count of wrapped groups, to bits 55:48 of the
+status beat, as an ECO on r19's routed database (`eco/wraps/`, the specification's section Functional ECO). Run
+r20's ECO database `build/flow/wraps.odb` ends `SIGNOFF OPEN` under `signoff/mct_wraps.toml` and
+`signoff/mct_1100_wraps.toml`, with 30 checks passed each, `[frozen]` among them. The one open item is the `rtl`
+check, which fails on registers of units that the ECO does not touch and is listed in `signoff/pending` as a fault
+of the sign-off command (see Open items). Its own hand-off folder is built from that database and says that it is
+not signed off. The figures of release 1.3 are in `runs/r20_wraps_eco.rst`.
 
 | Target | Specification | 1.0 GHz grade | 1.1 GHz grade | Source |
 |---|---|---|---|---|
@@ -49,6 +56,23 @@ Power and IR drop are estimates, because the memories have typical-only abstract
 their Liberty figure plus the specification's 4 mW per bank and 1.5 mW per store at 1.0 GHz, and 4.4 mW and
 1.65 mW at 1.1 GHz.
 
+Release 1.3 against release 1.2, at SS unless named; both databases signed off or judged in the release build
+r20 (`runs/r20_wraps_eco.rst`):
+
+| Target | Release 1.2 (r19) | Release 1.3 (r20) | Source |
+|---|---|---|---|
+| Verdict | `SIGNOFF PASS`, both grades | `SIGNOFF OPEN`, both grades, on the `rtl` check alone (a fault of the command) | sign-off |
+| Setup, 1.0 GHz and 1.1 GHz | +139.1 ps, +48.1 ps | +139.5 ps, +48.5 ps | sign-off |
+| Hold at SS and FF | +27.1 ps, +2.1 ps | +26.7 ps, +2.2 ps | sign-off |
+| ECO changes | | 98 cells added, 32 removed, 0 resized, 0 moved, 424 nets routed again | sign-off `[frozen]` |
+| Clock insertion and skew | 279.7 / 42.8, 209.7 / 35.3, 171.2 / 31.4 ps at SS, TT, FF | the same | own clock report |
+| Scan | eight chains of 633 to 634 | eight chains of 633 to 642 (1.4%), all shift | own scan shift |
+| SLVT share | 22.4% | 22.4% | own count |
+| Placed cells | 33,846 of 4,963.7 um2 | 33,912 of 4,972.3 um2 | database and sign-off |
+| IR drop (estimate), 1.0 and 1.1 GHz | 1.39%, 1.52% | 1.39%, 1.52% | sign-off |
+| Power on the workload (estimate), 1.0 and 1.1 GHz | 86.5 mW, 95.0 mW | 86.5 mW, 95.0 mW | sign-off |
+| LEF | equal to release 1.0 | equal to release 1.0 | `rebuilt` |
+
 Release 1.2 changed the flow and the constraints, not the design. Hold is repaired to targets measured per
 endpoint from each repair stage to the sign-off extraction (`make hold-stages`, `runs/r17_hold_stages.txt`),
 9 ps at the tree and global route and 8 ps in the ECO stage instead of 15 and 18 ps, with the kit's `HB4xp67`
@@ -58,7 +82,15 @@ wire by 40% and left no hold buffer between flip-flops of one leaf net. The ECO 
 that its repair touched, so the rest keep their extracted delays. The specification's section Hold repair derives
 each figure, and `runs/r18_area_recovery.rst` records the first build at the new targets.
 
-Open items, none of which the sign-off counts as a failure:
+Open items:
+
+- Release 1.3 is not signed off. The sign-off command's `rtl` check fails on the ECO's database in both grades. It
+  names 57 registers of the lane stores, tap fetch, sequencer and broadcast units, whose RTL and gates are
+  release 1.2's, compares 5,086 registers instead of the 5,691 of release 1.2's run, and skips its random runs.
+  `signoff/pending` lists it as a fault of the command (`tool:`). In its place, `equiv` proves the ECO's database
+  equal to the netlist of the patched RTL, `[frozen]` keeps every other cell and connection as released, where
+  `rtl` passes, and `make wraps-rtl-check` proves the egress gates of the patched netlist equal to the patched RTL
+  by induction (798 points, all proved; `make wraps-rtl-fault` shows it failing on one changed gate).
 
 - Hold at FF is +2.1 ps in both grades, on one memory input, below the ECO stage's 8 ps target. The stage
   estimates a net that it changes from its placement, and a buffer on a scan link from the same flip-flop made
@@ -76,7 +108,9 @@ Open items, none of which the sign-off counts as a failure:
 The project needs the tools of the ASAP7 chip machine: OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the installed sign-off command
 `signoff`, which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff run signoff/mct.toml` signs
-the 1.0 GHz grade off, and only one from `signoff run signoff/mct_1100.toml` the 1.1 GHz grade.
+the 1.0 GHz grade off, and only one from `signoff run signoff/mct_1100.toml` the 1.1 GHz grade; for release 1.3,
+`signoff/mct_wraps.toml` and `signoff/mct_1100_wraps.toml`. Where the command is at fault, `signoff/pending` says
+so in a row that starts with `tool:`, and the project's own check that stands in is named there.
 
 ## Test
 
@@ -92,15 +126,17 @@ four-state reset simulation, takes the flow through global
 placement and scan stitching, holds that database to the floorplan and scan targets, and runs `signoff run
 --early` of both `signoff/mct.toml` and `signoff/mct_1100.toml` on it. It takes about ten minutes on 15 cores.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO stage and the views, and runs
-`signoff run signoff/mct.toml` into `build/signoff/mct` and `signoff run signoff/mct_1100.toml` into
-`build/signoff/mct_1100` on the same database. Then, for each grade at its period, it runs the project's own
-checks (scan shift through every chain, clock insertion and skew at every corner, accumulate-loop slack per
-lane at SS and FF, the SLVT share) into `build/own/GRADE` and the check of the Liberty view against that
-grade's port paths, and then the timing reports of each grade, the hand-off folder and the four-state reset
-simulation. Every step runs, and the target fails if either verdict or any check failed. It takes about two
-hours on 15 cores. `make signoff-record` and `make signoff-release` pass `--record` or `--release` to both
-sign-off runs.
+`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO stage and the views, and the wraps
+ECO's database from that one. For release 1.2 it runs `signoff run signoff/mct.toml` into `build/signoff/mct` and
+`signoff run signoff/mct_1100.toml` into `build/signoff/mct_1100` on r19's database. Then, for each grade at its
+period, it runs the project's own checks (scan shift through every chain, clock insertion and skew at every
+corner, accumulate-loop slack per lane at SS and FF, the SLVT share) into `build/own/GRADE` and the check of the
+Liberty view against that grade's port paths, and then the timing reports of each grade, the hand-off folder and
+the four-state reset simulation. It does the same for release 1.3 with `signoff/mct_wraps.toml` and
+`signoff/mct_1100_wraps.toml` on the ECO's database, its views in `build/flow/views_wraps` and its hand-off folder
+`build/flow/handoff_wraps`, and adds the proof of the egress gates (`make wraps-rtl-check`) and its fault run.
+Every step runs, and the target fails if any verdict or check failed. It takes about an hour and a half on 15
+cores. `make signoff-record` and `make signoff-release` pass `--record` or `--release` to every sign-off run.
 
 The flow closes the 1.1 GHz grade's period, 909 ps, which `flow/config.mk` sets as `CORE_CLK_PERIOD_PS`; each
 sign-off configuration sets its own period for the same constraints.
@@ -114,9 +150,11 @@ sign-off configuration sets its own period for the same constraints.
 | `model/` | Reference model and the generator of `tests/cases/` |
 | `tests/` | Generated cases and the faults that show the project's own checks failing |
 | `flow/` | ORFS settings, constraints by mode, and the Tcl stages after synthesis |
+| `eco/wraps/` | Release 1.3's change as an ECO on r19's database: patches of the RTL, model and testbench, regenerated cases, the cone comparison, the edit and repair stages and the ECO's design description |
 | `scripts/` | Test command, the project's own checks and the timing reports |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `views/` | LEF, one set of Liberty views at SS, TT and FF for both grades, and the resolved SDC (`mct_func.sdc` at 1000 ps, `mct_1100_func.sdc` at 909 ps, `mct_shift.sdc`), built by `make views` |
+| `views/wraps/` | The same views of release 1.3's database (`mct_wraps_func.sdc`, `mct_1100_wraps_func.sdc`), built by `make wraps-views`; its LEF equals `views/mct.lef` |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
@@ -130,6 +168,9 @@ sign-off configuration sets its own period for the same constraints.
 | `make views` | LEF, Liberty views and resolved SDC from the routed database into `build/flow/views/`, the same files as `views/` |
 | `make signoff`, `make signoff-record`, `make signoff-release` | Flow from a clean checkout to GDS, the sign-off runs of both grades, each grade's own checks and views check, the reports and the hand-off folder |
 | `make own-checks`, `make views-check` | For every grade, or one with `GRADE=mct` or `GRADE=mct_1100` |
+| `make wraps` | The wraps ECO: the patched copy of the sources, its synthesis, the gates that differ from r19, and the edit and repair stages on r19's database, into `build/flow/wraps.odb` and its GDS |
+| `make wraps-views` | Views of the ECO's database into `build/flow/views_wraps/`, the same files as `views/wraps/` and `views/mct.lef` |
+| `make wraps-rtl-check`, `make wraps-rtl-fault` | Proof of the patched netlist's egress gates against the patched RTL, and the same proof failing on one changed gate |
 | `make reports` | Worst paths of every path group per mode and corner, the accumulate-loop table and the hold report, per grade into `build/reports/GRADE/`, or one with `GRADE=` |
 | `make handoff` | Hand-off folder `build/flow/handoff/` for both grades: GDS, LEF, Liberty, netlist, SPEF per corner, both grades' SDC, and per grade the timing reports, sign-off report, power and IR, with a manifest |
 | `make endpoints` | Setup slack of every endpoint at SS, counted below 0, 25, 50 and 91 ps, with the worst path of each group |
