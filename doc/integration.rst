@@ -78,6 +78,15 @@ rebuilds them into ``build/flow/views/``, and the ``rebuilt`` check of each grad
 sets to be equal, with Liberty figures within 1% or 0.5 ps. ``make views-check`` compares the SS view with the
 port paths of each grade's sign-off, see `Port budgets`_.
 
+Release 1.3 (the wrapped-group count, not signed off) keeps the LEF, pins and outline, so a top placed with
+release 1.2's abstract takes it unchanged. Its Liberty views and resolved SDC files are in ``views/wraps/``
+(``mct_wraps_func.sdc`` at 1000 ps, ``mct_1100_wraps_func.sdc`` at 909 ps), and its hand-off folder is
+``build/flow/handoff_wraps``. Use these views, not release 1.2's, with release 1.3: the ECO routed again the output
+nets that run over its new cells in the egress column, so the clock-to-output arcs of 53 ``out_tdata`` bits move by
+more than 1 ps at SS, ``out_tdata[53]`` by the most (18.9 ps earlier), ``out_tdata[54]`` 10.1 ps earlier and
+``out_tdata[64]`` 8.2 ps later. The worst output path at SS is unchanged (``out_tlast``, +48.5 ps at 1.1 GHz). The
+resolved SDC names another reference register, because the eight new flip-flops move the mean clock arrival.
+
 One set of Liberty views serves both grades, because the arcs (setup and hold constraints, clock-to-output
 delays and the clock tree's delays) do not depend on the functional period. Built from one database at 1000 ps
 and at 909 ps, the views of release 1.1 (run r17) differed in one clock-tree figure, by 0.00006 ps. The set of

@@ -141,6 +141,11 @@ parasitics (``runs/r20_path_groups.txt``), in ps:
      - 62.1 / 60.8
      - the same
 
+The ECO's views differ from release 1.2's at the outputs. The edit stage routed again the ``out_tdata`` nets
+that run over new cells in the egress column, so the clock-to-output arcs of 53 ``out_tdata`` bits move by more
+than 1 ps at SS, by at most 18.9 ps (``out_tdata[53]``, earlier); ``out_tdata[64]`` is the latest mover, 8.2 ps
+later. The reg2out group stays above r19's worst (+48.5 ps at SS, on ``out_tlast``).
+
 The sign-off figures at SS are +48.5 ps at 1.1 GHz and +139.5 ps at 1.0 GHz (r19: +48.1 and +139.1), both on
 the path from ``read_select[3]`` to ``out_tlast``. Hold is +26.7 ps at SS and +2.2 ps at FF (r19: +27.1 and
 +2.1). Cell area is 4,972.3 um2 (r19: 4,963.7). Static IR drop is 1.52% and 1.35% on VDD and VSS at 1.1 GHz (r19:
@@ -159,9 +164,46 @@ Faults on the way
 Sign-off
 --------
 
-The verdicts of ``make signoff-record`` follow in the release notes. The rtl check fails on the ECO's database
-in both ECO configurations. It names 57 registers of the lane stores, tap fetch, sequencer and broadcast units,
-whose RTL and gates are release 1.2's, and it skips its random runs there. On release 1.2's database the same
-check compares 5,691 registers, proves all but one and passes its random runs. ``equiv`` proves the ECO's
-database equal to the netlist of the patched RTL. This is listed as a fault of the command in
-``signoff/pending``, and ``make wraps-rtl-check`` stands in.
+``make signoff-record`` ran release 1.2's checks on r19's database and release 1.3's on the ECO's:
+
+.. code-block:: text
+
+   SIGNOFF PASS mct: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF PASS mct_1100: 30 passed; not applicable: frozen, antenna, levels, record
+   SIGNOFF OPEN mct_wraps (not signed off): 30 passed; open: rtl; not applicable: antenna, levels, record
+   SIGNOFF OPEN mct_1100_wraps (not signed off): 30 passed; open: rtl; not applicable: antenna, levels, record
+
+Own checks, the views checks and the four-state simulation passed for all four grades, and the reports and
+hand-off folder of release 1.2. The reports and hand-off folder of release 1.3 failed in that run: the hold report
+read r19's chain order, and the hand-off notes took no open verdict. Both were mended (``make signoff`` now gives
+the ECO's reports its own chain order, and the notes take a verdict that is open only on faults of the command
+and say that the layout is not signed off) and rerun on the same build. The hold report counts r19's 888 hold
+buffers; the ECO's ``wraps_hold_0`` is not named as the flow's hold buffers are, and is counted among the added
+cells.
+
+The rtl check fails on the ECO's database in both ECO configurations:
+
+.. code-block:: text
+
+   fail registers: 57 of 5086 registers' next states differ from the RTL: pair[0].u_store_a.load_value_s[17], ...
+   note: no register of [[retimed]] reaches these, so they must be proved: u_sequencer.step_offset[0], ...
+   note: 10 registers of the RTL have no partner: pair[0].u_broadcast.tag_w[0], u_tap_fetch.header_index[0], ...
+
+It names registers of the lane stores, tap fetch, sequencer and broadcast units, whose RTL is release 1.2's and
+whose cells and connections ``[frozen]`` shows to be r19's. On r19's database the same check compares 5,691
+registers, proves all but one and passes 64 random runs; here it compares 5,086 and runs no random cycles. The
+check was run twice on the ECO's database, with the same result. ``equiv`` proves the ECO's database equal to the
+netlist of the patched RTL. This is listed as a fault of the command in ``signoff/pending``, and ``make
+wraps-rtl-check`` stands in for the part that r19's check does not cover, the egress:
+
+.. code-block:: text
+
+   wraps-rtl: 511 of 511 named registers compared
+   wraps-rtl: PASS egress proven equal to the RTL (798 points proven, 0 unproven, 97 s)
+   wraps-rtl: FAIL egress not proven equal to the RTL (code 1): 787 points proven, 11 unproven, ... (fault run)
+
+The synthesis of the patched copy also gave the ingress other gates than release 1.2's netlist (158 against 144
+``AND2x2``, with the same 567 flip-flops), although its RTL is unchanged. The ECO's database keeps r19's ingress
+cells, and ``equiv`` proves it equal to that netlist, so the difference does not reach the layout.
+
+What was not run: ``--release`` on the ECO configurations, which cannot pass while the rtl row is open.

@@ -29,3 +29,33 @@ mct_1100,setup_slack_ns,0.048145
 mct_1100,synth_cells,33220
 mct_1100,timed_endpoints,22508
 mct_1100,wire_length_um,189222
+mct_1100_wraps,bench_klt_group_cycles,1087
+mct_1100_wraps,bench_writeback_cycles,5
+mct_1100_wraps,cell_area_um2,4972.28
+mct_1100_wraps,core_area_um2,14949
+mct_1100_wraps,die_area_um2,15496.6
+mct_1100_wraps,excepted_endpoints,4
+mct_1100_wraps,exceptions,4
+mct_1100_wraps,hold_slack_ns,0.002209
+mct_1100_wraps,max_delays_ns,0.4
+mct_1100_wraps,period_ns,0.909
+mct_1100_wraps,power_mw,94.975
+mct_1100_wraps,setup_slack_ns,0.04854
+mct_1100_wraps,synth_cells,33252
+mct_1100_wraps,timed_endpoints,22540
+mct_1100_wraps,wire_length_um,190697
+mct_wraps,bench_klt_group_cycles,1087
+mct_wraps,bench_writeback_cycles,5
+mct_wraps,cell_area_um2,4972.28
+mct_wraps,core_area_um2,14949
+mct_wraps,die_area_um2,15496.6
+mct_wraps,excepted_endpoints,4
+mct_wraps,exceptions,4
+mct_wraps,hold_slack_ns,0.002209
+mct_wraps,max_delays_ns,0.4
+mct_wraps,period_ns,1
+mct_wraps,power_mw,86.5337
+mct_wraps,setup_slack_ns,0.13954
+mct_wraps,synth_cells,33252
+mct_wraps,timed_endpoints,22540
+mct_wraps,wire_length_um,190697
