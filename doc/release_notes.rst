@@ -48,6 +48,15 @@ What was run
        levels, record), with own checks, views checks, reports, hand-off folder and four-state simulation passed.
        ``SIGNOFF OPEN mct_wraps: 30 passed; open: rtl`` and ``SIGNOFF OPEN mct_1100_wraps: 30 passed; open: rtl``
        (not applicable: antenna, levels, record), with own checks and the four-state simulation passed
+   * - r20, release bars
+     - ``signoff run signoff/mct.toml --release`` and ``signoff run signoff/mct_1100.toml --release`` on r20's
+       rebuild of r19, with the files of a3cfbd5 but for two documents
+     - ``SIGNOFF PASS mct: 31 passed`` and ``SIGNOFF PASS mct_1100: 31 passed`` (not applicable: frozen, antenna,
+       levels). ``--release`` was not run on the ECO configurations, which cannot pass it while the rtl row is open
+   * - r20, ECO reruns
+     - the ECO's views checks, reports, hand-off folder, ``make wraps-rtl-check`` and ``make wraps-rtl-fault`` on
+       the same build at ca74fb5, after the two fixes named in ``runs/r20_wraps_eco.rst``
+     - all passed; the hand-off folder says that the layout is not signed off
    * - r20, second build
      - ``make eco views wraps`` from an empty build folder in another checkout
      - the same r19 database, ECO database and views, byte for byte

@@ -206,4 +206,6 @@ The synthesis of the patched copy also gave the ingress other gates than release
 ``AND2x2``, with the same 567 flip-flops), although its RTL is unchanged. The ECO's database keeps r19's ingress
 cells, and ``equiv`` proves it equal to that netlist, so the difference does not reach the layout.
 
-What was not run: ``--release`` on the ECO configurations, which cannot pass while the rtl row is open.
+``signoff run signoff/mct.toml --release`` and ``signoff run signoff/mct_1100.toml --release`` then passed on
+r20's rebuild of r19 (31 passed each). What was not run: ``--release`` on the ECO configurations, which cannot pass
+while the rtl row is open.

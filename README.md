@@ -18,7 +18,7 @@ on the west side of their lane-pair tiles, and the lanes coloured one by one.
 Release 1.2 is the product. The routed database of run r19 is signed off under both grades: `signoff run
 signoff/mct.toml --release` (1.0 GHz) and `signoff run signoff/mct_1100.toml --release` (1.1 GHz) gave `SIGNOFF
 PASS` at commit 45d72ad, and the release 1.3 build r20 rebuilt that database and its views byte for byte from a
-clean checkout and passed both sign-offs again. Release 1.2 recovers the hold buffers of release 1.1 on the same
+clean checkout and passed both sign-offs again, with `--release` (31 passed each). Release 1.2 recovers the hold buffers of release 1.1 on the same
 RTL, outline, pins, macros, power grid and LEF. The runs are recorded in `runs/`, and the release notes, which also
 describe releases 1.1 (run r17, commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
 
