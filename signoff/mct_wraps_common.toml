@@ -49,3 +49,11 @@ except = [
   "u_egress._4287_",
 ]
 reason = "u_egress.wraps* are the cells that the change adds: the eight count flip-flops, new sinks on the clock leaf of sticky_wrap, and the copied gates; wraps_hold_* is the hold buffer of the repair stage; entry_data bits 48 to 55 of both stream buffer entries take their next state from the copied gates; product[6] of lane 1 takes its scan input from the last count flip-flop, which is stitched into its link; the other 32 are the old gates of those entry bits' next state, which drive nothing after the change and which the edit stage removes (build/wraps/edit_changes.txt)"
+
+# Release 1.2's synthesis cloned the header read pointer of the tap fetch unit into an unnamed flip-flop,
+# u_tap_fetch._6001_, which takes the same D input as header_read_ptr; the ECO keeps both cells as released. On
+# the ECO's database the rtl check pairs neither, and the header, sequencer and store registers behind them are
+# then left unpaired as well (57 registers). Listed here, the pointer's fan-out is compared over the random runs.
+[[retimed]]
+registers = ["u_tap_fetch.header_read_ptr"]
+reason = "release 1.2's synthesis cloned header_read_ptr into the unnamed flip-flop u_tap_fetch._6001_ (same D input); the ECO keeps both cells and their connections as released"
