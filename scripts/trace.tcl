@@ -5,8 +5,10 @@ proc is_buffer {inst} {
   expr {$cell ne "NULL" && [$cell is_buffer]}
 }
 
+# A hold buffer: repair_timing -hold names its buffers hold<number>, and the wraps ECO's repair stage its own
+# wraps_hold_<number>
 proc is_hold {name} {
-  regexp {(^|/)hold\d+$} $name
+  regexp {(^|/)(hold|wraps_hold_)\d+$} $name
 }
 
 # Find the registers by instance name
