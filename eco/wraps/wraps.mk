@@ -78,3 +78,12 @@ $(WRAPS_ODB): $(FLOW_BUILD)/wraps.hash
 	@echo "flow: wraps repair"
 	@$(call WRAPS_SESSION,repair)
 $(FLOW_BUILD)/wraps.def $(FLOW_BUILD)/wraps.v: $(WRAPS_ODB)
+
+# Layout picture of the ECO's database, with the cells that the ECO adds in black, committed as runs/wraps.png
+.PHONY: wraps-picture
+wraps-picture: $(FLOW_BUILD)/reports/wraps.png
+$(FLOW_BUILD)/reports/wraps.png: $(WRAPS_ODB) flow/scripts/image.tcl flow/scripts/image.py
+	@mkdir -p $(FLOW_BUILD)/reports
+	@set -a; . $(FLOW_VARS); set +a; \
+	  IMAGE_ODB=$< IMAGE_BOXES=$(FLOW_BUILD)/reports/wraps.boxes openroad -exit -no_init flow/scripts/image.tcl > $(FLOW_BUILD)/logs/image_wraps.log 2>&1 \
+	  && $$PYTHON_EXE flow/scripts/image.py $(FLOW_BUILD)/reports/wraps.boxes $@

@@ -10,7 +10,8 @@ width = int(sys.argv[3]) if len(sys.argv) > 3 else 1600
 # Colours of the groups: frame, fill, dither pattern
 lane_colours = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6, 0x9a6324]
 styles = {"die": (0x000000, 0xffffff, 1), "logic": (0x909090, 0xc8c8c8, 0), "tile": (0x606060, 0x707070, 0),
-          "tap": (0xd0d0d0, 0xd0d0d0, 0), "macro": (0x202020, 0xf0d060, 0), "pin": (0xff0000, 0xff0000, 0)}
+          "tap": (0xd0d0d0, 0xd0d0d0, 0), "macro": (0x202020, 0xf0d060, 0), "pin": (0xff0000, 0xff0000, 0),
+          "eco": (0x000000, 0x000000, 0)}
 for lane, colour in enumerate(lane_colours):
     styles[f"lane{lane}"] = (colour, colour, 0)
 
@@ -40,7 +41,7 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.show_layout(layout, False)
 view.clear_layers()
-order = ["die", "tap", "logic", "tile"] + [f"lane{lane}" for lane in range(len(lane_colours))] + ["macro", "pin"]
+order = ["die", "tap", "logic", "tile"] + [f"lane{lane}" for lane in range(len(lane_colours))] + ["macro", "eco", "pin"]
 for group in order:
     if group not in layers:
         continue

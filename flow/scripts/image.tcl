@@ -8,12 +8,14 @@ set out [open $::env(IMAGE_BOXES) w]
 set die [$block getDieArea]
 puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 
-# Write each instance with its group: macro, lane, lane pair tile, tap or other logic
+# Write each instance with its group: macro, a cell of the wraps ECO, lane, lane pair tile, tap or other logic
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
   if {[$master isBlock]} {
     set group macro
+  } elseif {[regexp {^(u_egress/wraps|wraps_hold_)} $name]} {
+    set group eco
   } elseif {[regexp {^lane\\?\[(\d+)\\?\]} $name -> lane]} {
     set group lane$lane
   } elseif {[string match pair* $name]} {
