@@ -78,7 +78,7 @@ rebuilds them into ``build/flow/views/``, and the ``rebuilt`` check of each grad
 sets to be equal, with Liberty figures within 1% or 0.5 ps. ``make views-check`` compares the SS view with the
 port paths of each grade's sign-off, see `Port budgets`_.
 
-Release 1.3 (the wrapped-group count, not signed off) keeps the LEF, pins and outline, so a top placed with
+Release 1.3 (the wrapped-group count, the product) keeps the LEF, pins and outline, so a top placed with
 release 1.2's abstract takes it unchanged. Its Liberty views and resolved SDC files are in ``views/wraps/``
 (``mct_wraps_func.sdc`` at 1000 ps, ``mct_1100_wraps_func.sdc`` at 909 ps), and its hand-off folder is
 ``build/flow/handoff_wraps``. Use these views, not release 1.2's, with release 1.3: the ECO routed again the output
@@ -571,7 +571,10 @@ Open items
 - Hold at FF has 2.1 ps of margin in both sign-offs of run r19, on the memory input
   ``pair[3].u_store_a/u_macro/wdata_in[0]``, below the ECO stage's 8 ps target. Every other endpoint has 8.0 ps
   or more, and the sign-off's check already holds the 8 ps hold uncertainty and the memories' derated 55 ps hold
-  time. That input lies inside the block, so the chip's clock arrival does not change its margin.
+  time. That input lies inside the block, so the chip's clock arrival does not change its margin, but a flat
+  timing run of a whole chip can read hold inside a block some picoseconds worse than the block's own sign-off
+  does, with the chip's extraction around it: where the chip is timed flat, check this input there. Release 1.3
+  reads 2.2 ps on the same input.
 - At the ports, hold at FF has 27.8 ps of margin on the paths from the stream inputs, 17.8 ps from ``scan_in``
   and 62.1 ps to the outputs in run r19 (see `Clock`_). The chip's own clock arrival at the block and at its
   neighbours decides the hold margin across the interface, so check it at the chip level.

@@ -1,8 +1,8 @@
 Release notes
 =============
 
-Release 1.3 (not signed off)
-----------------------------
+Release 1.3
+-----------
 
 Release 1.3 adds ``wraps`` to bits 55:48 of the status beat: the number of RESULT packets that left with their
 ``wrap`` bit set since reset or the last clear, saturating at 255, read and cleared as the sticky wrap flag is
@@ -11,9 +11,11 @@ its place and master, the clock tree keeps its 332 buffers, and the wires of eve
 released. The pins, outline and LEF are release 1.0's, so a top that holds release 1.2's LEF and views needs only
 the new Liberty views of ``views/wraps/``.
 
-Release 1.3 is not signed off, and release 1.2 stays the product. Both ECO configurations end ``SIGNOFF OPEN`` on
-the ``rtl`` check alone, which ``signoff/pending`` lists as a fault of the sign-off command. Its hand-off folder
-(``build/flow/handoff_wraps``) is built from r20's database and says so.
+Release 1.3 is the product. The ECO's database of run r20 passed ``signoff run signoff/mct_wraps.toml --release``
+(1.0 GHz) and ``signoff run signoff/mct_1100_wraps.toml --release`` (1.1 GHz) in the release build r21, which
+rebuilt it byte for byte from a clean checkout of 453bf7c. Release 1.2's database r19 stays buildable and passes
+``signoff/mct.toml`` and ``signoff/mct_1100.toml`` with ``--release`` in the same build. The hand-off folder of
+release 1.3 is ``build/flow/handoff_wraps``.
 
 What changed
 ~~~~~~~~~~~~
@@ -29,7 +31,12 @@ What changed
 * ``signoff/mct_wraps.toml`` and ``signoff/mct_1100_wraps.toml`` judge the ECO's database with the patched bench,
   with a ``[frozen]`` table that keeps placement, clock tree and every cell's connections but for the change.
 * ``make signoff`` builds and judges both releases. ``make wraps-rtl-check`` proves the egress gates of the patched
-  netlist equal to the patched RTL, and stands in for the ``rtl`` check on the ECO's database.
+  netlist equal to the patched RTL by induction.
+* The ECO's configurations list release 1.2's cloned ``u_tap_fetch.header_read_ptr`` under ``[[retimed]]``. Without
+  it the ``rtl`` check leaves 57 registers unpaired on the ECO's database (run r20, ``SIGNOFF OPEN``); with it, 37 of
+  16,403 compare points rest on the check's random runs (the specification's section Sign-off of the ECO).
+* The hold report counts the ECO's hold buffer ``wraps_hold_0``, and ``make wraps-picture`` draws the ECO's cells
+  (``runs/wraps.png``).
 
 What was run
 ~~~~~~~~~~~~
@@ -52,14 +59,26 @@ What was run
      - ``signoff run signoff/mct.toml --release`` and ``signoff run signoff/mct_1100.toml --release`` on r20's
        rebuild of r19, with the files of a3cfbd5 but for two documents
      - ``SIGNOFF PASS mct: 31 passed`` and ``SIGNOFF PASS mct_1100: 31 passed`` (not applicable: frozen, antenna,
-       levels). ``--release`` was not run on the ECO configurations, which cannot pass it while the rtl row is open
+       levels). ``--release`` was not run on the ECO configurations in r20, which could not pass it while the rtl row
+       was open; r21 ran it
    * - r20, ECO reruns
      - the ECO's views checks, reports, hand-off folder, ``make wraps-rtl-check`` and ``make wraps-rtl-fault`` on
        the same build at ca74fb5, after the two fixes named in ``runs/r20_wraps_eco.rst``
-     - all passed; the hand-off folder says that the layout is not signed off
+     - all passed; the hand-off folder said that the layout was not signed off
    * - r20, second build
      - ``make eco views wraps`` from an empty build folder in another checkout
      - the same r19 database, ECO database and views, byte for byte
+   * - r21
+     - ``make signoff-record`` in a clean checkout of 453bf7c with an empty build folder, after the ``[[retimed]]``
+       entry of the ECO's configurations (``runs/r21_release_13.rst``)
+     - ``SIGNOFF PASS`` for ``mct`` and ``mct_1100`` (30 passed each) and for ``mct_wraps`` and ``mct_1100_wraps``
+       (31 passed each; not applicable: antenna, levels, record), with own checks, views checks, reports, both
+       hand-off folders, both four-state simulations and the egress proof passed; r19's and r20's databases rebuilt
+       byte for byte
+   * - r21, release bars
+     - ``signoff run --release`` of all four configurations on the same build at 453bf7c
+     - ``SIGNOFF PASS mct: 31 passed``, ``SIGNOFF PASS mct_1100: 31 passed``, ``SIGNOFF PASS mct_wraps: 32 passed``
+       and ``SIGNOFF PASS mct_1100_wraps: 32 passed``
 
 Figures of the release
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -68,6 +87,19 @@ Setup at SS is +139.5 ps at 1.0 GHz and +48.5 ps at 1.1 GHz, hold +26.7 ps at SS
 placed cells of 4,972.3 um2. The ECO added 98 cells, removed 32, resized and moved none, and routed 424 nets again.
 Clock insertion, skew, IR drop and power equal release 1.2's. ``runs/r20_wraps_eco.rst`` compares every path group
 with r19.
+
+Open items
+~~~~~~~~~~
+
+* The ``rtl`` check of the ECO's configurations rests 37 of its 16,403 compare points on its random runs (64 runs
+  of 20,000 cycles, no difference), because of the ``[[retimed]]`` entry above; release 1.2's configurations rest
+  one. ``equiv`` proves the ECO's database equal to the netlist of the patched RTL in full.
+* Hold at FF is +2.2 ps on the store input that held r19's +2.1 ps, below the ECO stage's 8 ps target.
+* The ECO routed again the output nets over its new cells, so 53 ``out_tdata`` clock-to-output arcs move by more
+  than 1 ps (``out_tdata[53]`` by 18.9 ps); a top must take the views of ``views/wraps/``.
+* Synthesis of the patched copy gives the ingress other gates than release 1.2's netlist, although its RTL is
+  unchanged; the ECO's database keeps r19's ingress, and ``equiv`` proves it equal to that netlist.
+* The three surviving mutants of release 1.2 survive on the patched RTL too.
 
 Release 1.2
 -----------

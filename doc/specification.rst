@@ -937,6 +937,21 @@ stream buffer's entries for bits 48 to 55 (y 10 to 21 um), the sticky flag (148.
 (y 57.5 um), with 2 um to spare at each end (``WRAPS_REGION_SOUTH`` and ``WRAPS_REGION_NORTH`` in
 ``eco/wraps/wraps.mk``).
 
+Sign-off of the ECO
+~~~~~~~~~~~~~~~~~~~
+
+The ECO's configurations add ``[frozen]`` with r19's database as start, and one ``[[retimed]]`` entry that release
+1.2's configurations do not need. Release 1.2's synthesis cloned the tap fetch unit's ``header_read_ptr`` into an
+unnamed flip-flop, ``u_tap_fetch._6001_``, which takes the same D input; the ECO keeps both cells and their
+connections. On the ECO's database the sign-off's ``rtl`` check pairs neither with the RTL, and then leaves 57
+registers of the tap fetch, sequencer, store and broadcast units behind them unpaired, while on r19's database it
+pairs them and passes. With ``u_tap_fetch.header_read_ptr`` listed, the pointer's fan-out is compared over the
+check's random runs, and 37 of its 16,403 compare points rest on them rather than on a proof (the stores'
+``load_value_s`` bits 17 to 19, twelve ingress check registers and one broadcast tag register). ``equiv`` proves the
+ECO's database equal to the netlist of the patched RTL with no such entry, ``[frozen]`` shows every cell and
+connection outside the change to be r19's, and ``make wraps-rtl-check`` proves the egress gates of the patched
+netlist equal to the patched RTL by induction.
+
 Own targets
 ~~~~~~~~~~~
 

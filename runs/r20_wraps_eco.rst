@@ -193,8 +193,10 @@ It names registers of the lane stores, tap fetch, sequencer and broadcast units,
 whose cells and connections ``[frozen]`` shows to be r19's. On r19's database the same check compares 5,691
 registers, proves all but one and passes 64 random runs; here it compares 5,086 and runs no random cycles. The
 check was run twice on the ECO's database, with the same result. ``equiv`` proves the ECO's database equal to the
-netlist of the patched RTL. This is listed as a fault of the command in ``signoff/pending``, and ``make
-wraps-rtl-check`` stands in for the part that r19's check does not cover, the egress:
+netlist of the patched RTL. This was listed as a fault of the command in ``signoff/pending``, and ``make
+wraps-rtl-check`` stood in for the part that r19's check does not cover, the egress. Run r21 traced the failure to
+a flip-flop that release 1.2's synthesis cloned from ``u_tap_fetch.header_read_ptr``, listed that register under
+``[[retimed]]`` and dropped the rows (:doc:`r21_release_13`):
 
 .. code-block:: text
 

@@ -145,7 +145,16 @@ specification's uncertainty. Before the clock tree the clock is ideal. TNS is th
      - 33,846
      - 4,964
    * - r20 (909 ps)
-     - wraps ECO on r19's database, sign-off of both ECO grades (open on the rtl check, a fault of the command)
+     - wraps ECO on r19's database, sign-off of both ECO grades (open on the rtl check, closed in r21)
+     - +48.5 (1.1 GHz), +139.5 (1.0 GHz)
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 0 beyond the stock classes
+     - 33,912
+     - 4,972
+   * - r21 (909 ps)
+     - release build of release 1.3: r19 and r20 rebuilt, sign-off of all four configurations with the release bars
      - +48.5 (1.1 GHz), +139.5 (1.0 GHz)
      - 0
      - +2.2 (FF)
@@ -178,4 +187,5 @@ Records
 * r18: :doc:`r18_area_recovery`
 * r19: :doc:`r19_release`
 * r20: :doc:`r20_wraps_eco`
+* r21: :doc:`r21_release_13`
 * Build stamps: :doc:`build_stamps`

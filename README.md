@@ -8,27 +8,31 @@ work in lockstep on eight pixel vectors of up to 32 components. The block is har
 256x128 coefficient banks and eight 32x46 vector stores. One layout serves two speed grades, 1.1 GHz and
 1.0 GHz.
 
-<img src="runs/final.png" alt="Routed layout" width="480">
+<img src="runs/wraps.png" alt="Routed layout of release 1.3" width="480">
 
-The picture shows the routed block of run r19: the two coefficient banks on the west, the eight vector stores
-on the west side of their lane-pair tiles, and the lanes coloured one by one.
+The picture shows the routed block of release 1.3 (run r20's ECO database): the two coefficient banks on the
+west, the eight vector stores on the west side of their lane-pair tiles, the lanes coloured one by one, and in
+black the 98 cells that the ECO added in the egress column on the east edge. `runs/final.png` shows release 1.2's
+database of run r19.
 
 ## Status
 
-Release 1.2 is the product. The routed database of run r19 is signed off under both grades: `signoff run
-signoff/mct.toml --release` (1.0 GHz) and `signoff run signoff/mct_1100.toml --release` (1.1 GHz) gave `SIGNOFF
-PASS` at commit 45d72ad, and the release 1.3 build r20 rebuilt that database and its views byte for byte from a
-clean checkout and passed both sign-offs again, with `--release` (31 passed each). Release 1.2 recovers the hold buffers of release 1.1 on the same
-RTL, outline, pins, macros, power grid and LEF. The runs are recorded in `runs/`, and the release notes, which also
-describe releases 1.1 (run r17, commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
+Release 1.3 is the product. It adds `wraps`, the count of wrapped groups, to bits 55:48 of the status beat, as an
+ECO on release 1.2's routed database r19 (`eco/wraps/`, the specification's section Functional ECO). The ECO's
+database of run r20, `build/flow/wraps.odb`, is signed off under both grades: `signoff run
+signoff/mct_wraps.toml --release` (1.0 GHz) and `signoff run signoff/mct_1100_wraps.toml --release` (1.1 GHz)
+gave `SIGNOFF PASS` (32 passed each) in the release build r21, which rebuilt r19's database and the ECO's, byte
+for byte, from a clean checkout of 453bf7c with an empty build folder. Its hand-off folder is
+`build/flow/handoff_wraps`, and its views are in `views/wraps/`; the LEF, pins and outline are release 1.0's.
+The figures of release 1.3 are in `runs/r20_wraps_eco.rst` and `runs/r21_release_13.rst`.
 
-Release 1.3 is built but not signed off. It adds `wraps`, the count of wrapped groups, to bits 55:48 of the
-status beat, as an ECO on r19's routed database (`eco/wraps/`, the specification's section Functional ECO). Run
-r20's ECO database `build/flow/wraps.odb` ends `SIGNOFF OPEN` under `signoff/mct_wraps.toml` and
-`signoff/mct_1100_wraps.toml`, with 30 checks passed each, `[frozen]` among them. The one open item is the `rtl`
-check, which fails on registers of units that the ECO does not touch and is listed in `signoff/pending` as a fault
-of the sign-off command (see Open items). Its own hand-off folder is built from that database and says that it is
-not signed off. The figures of release 1.3 are in `runs/r20_wraps_eco.rst`.
+Release 1.2 stays buildable and signed off: r19's routed database passes `signoff run signoff/mct.toml
+--release` and `signoff run signoff/mct_1100.toml --release` again in r21 (31 passed each), as it did at commit
+45d72ad. Release 1.2 recovered the hold buffers of release 1.1 on the same RTL, outline, pins, macros, power grid
+and LEF. The runs are recorded in `runs/`, and the release notes, which also describe releases 1.1 (run r17,
+commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
+
+Release 1.2's figures, which release 1.3 keeps outside the egress column (the second table compares the two):
 
 | Target | Specification | 1.0 GHz grade | 1.1 GHz grade | Source |
 |---|---|---|---|---|
@@ -56,17 +60,18 @@ Power and IR drop are estimates, because the memories have typical-only abstract
 their Liberty figure plus the specification's 4 mW per bank and 1.5 mW per store at 1.0 GHz, and 4.4 mW and
 1.65 mW at 1.1 GHz.
 
-Release 1.3 against release 1.2, at SS unless named; both databases signed off or judged in the release build
-r20 (`runs/r20_wraps_eco.rst`):
+Release 1.3 against release 1.2, at SS unless named; both databases built in run r20 and rebuilt and signed off
+in the release build r21 (`runs/r20_wraps_eco.rst`, `runs/r21_release_13.rst`):
 
 | Target | Release 1.2 (r19) | Release 1.3 (r20) | Source |
 |---|---|---|---|
-| Verdict | `SIGNOFF PASS`, both grades | `SIGNOFF OPEN`, both grades, on the `rtl` check alone (a fault of the command) | sign-off |
+| Verdict with `--release` | `SIGNOFF PASS`, both grades (31 passed) | `SIGNOFF PASS`, both grades (32 passed, `[frozen]` among them) | sign-off, r21 |
 | Setup, 1.0 GHz and 1.1 GHz | +139.1 ps, +48.1 ps | +139.5 ps, +48.5 ps | sign-off |
 | Hold at SS and FF | +27.1 ps, +2.1 ps | +26.7 ps, +2.2 ps | sign-off |
 | ECO changes | | 98 cells added, 32 removed, 0 resized, 0 moved, 424 nets routed again | sign-off `[frozen]` |
 | Clock insertion and skew | 279.7 / 42.8, 209.7 / 35.3, 171.2 / 31.4 ps at SS, TT, FF | the same | own clock report |
 | Scan | eight chains of 633 to 634 | eight chains of 633 to 642 (1.4%), all shift | own scan shift |
+| Hold buffers | 888, 5 functional | 889, 6 functional (one at `entry_data[0][52]`) | `make hold-report` |
 | SLVT share | 22.4% | 22.4% | own count |
 | Placed cells | 33,846 of 4,963.7 um2 | 33,912 of 4,972.3 um2 | database and sign-off |
 | IR drop (estimate), 1.0 and 1.1 GHz | 1.39%, 1.52% | 1.39%, 1.52% | sign-off |
@@ -84,15 +89,16 @@ each figure, and `runs/r18_area_recovery.rst` records the first build at the new
 
 Open items:
 
-- Release 1.3 is not signed off. The sign-off command's `rtl` check fails on the ECO's database in both grades. It
-  names 57 registers of the lane stores, tap fetch, sequencer and broadcast units, whose RTL and gates are
-  release 1.2's, compares 5,086 registers instead of the 5,691 of release 1.2's run, and skips its random runs.
-  `signoff/pending` lists it as a fault of the command (`tool:`). In its place, `equiv` proves the ECO's database
-  equal to the netlist of the patched RTL, `[frozen]` keeps every other cell and connection as released, where
-  `rtl` passes, and `make wraps-rtl-check` proves the egress gates of the patched netlist equal to the patched RTL
-  by induction (798 points, all proved; `make wraps-rtl-fault` shows it failing on one changed gate).
-
-- Hold at FF is +2.1 ps in both grades, on one memory input, below the ECO stage's 8 ps target. The stage
+- The sign-off's `rtl` check passes on the ECO's database only with one `[[retimed]]` entry, which release 1.2's
+  configurations do not need: release 1.2's synthesis cloned `u_tap_fetch.header_read_ptr` into an unnamed
+  flip-flop (`u_tap_fetch._6001_`), and on the ECO's database, unlike r19's, the check pairs neither and then
+  leaves 57 registers behind them unpaired. With the pointer listed, 37 of 16,403 compare points rest on the
+  check's random runs rather than a proof. `equiv` proves the ECO's database equal to the netlist of the patched
+  RTL without that entry, `[frozen]` shows every other cell and connection to be r19's, and `make wraps-rtl-check`
+  proves the egress gates of the patched netlist equal to the patched RTL by induction (798 points; `make
+  wraps-rtl-fault` shows it failing on one changed gate).
+- Hold at FF is +2.1 ps in both grades of release 1.2 and +2.2 ps in release 1.3, on one memory input, below the
+  ECO stage's 8 ps target. The stage
   estimates a net that it changes from its placement, and a buffer on a scan link from the same flip-flop made
   that estimate read the input as repaired. Every other endpoint is at 8.0 ps or more at FF.
 - Three mutants survive: a lane pair's clock-gate enable stuck at 1, a clock gate's test enable inverted, and
@@ -110,7 +116,7 @@ Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the i
 `signoff`, which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff run signoff/mct.toml` signs
 the 1.0 GHz grade off, and only one from `signoff run signoff/mct_1100.toml` the 1.1 GHz grade; for release 1.3,
 `signoff/mct_wraps.toml` and `signoff/mct_1100_wraps.toml`. Where the command is at fault, `signoff/pending` says
-so in a row that starts with `tool:`, and the project's own check that stands in is named there.
+so in a row that starts with `tool:`, and names the project's own check that stands in; it holds no row now.
 
 ## Test
 
@@ -135,7 +141,7 @@ Liberty view against that grade's port paths, and then the timing reports of eac
 the four-state reset simulation. It does the same for release 1.3 with `signoff/mct_wraps.toml` and
 `signoff/mct_1100_wraps.toml` on the ECO's database, its views in `build/flow/views_wraps` and its hand-off folder
 `build/flow/handoff_wraps`, and adds the proof of the egress gates (`make wraps-rtl-check`) and its fault run.
-Every step runs, and the target fails if any verdict or check failed. It takes about an hour and a half on 15
+Every step runs, and the target fails if any verdict or check failed. It takes about two hours on 15
 cores. `make signoff-record` and `make signoff-release` pass `--record` or `--release` to every sign-off run.
 
 The flow closes the 1.1 GHz grade's period, 909 ps, which `flow/config.mk` sets as `CORE_CLK_PERIOD_PS`; each
@@ -177,7 +183,8 @@ sign-off configuration sets its own period for the same constraints.
 | `make hold-stages` | Hold slack at FF of every endpoint after each repair stage against the sign-off extraction, and the loss by path class |
 | `make scan-links` | Every scan link with its length, units, hold buffers and clock arrivals, and the longest links |
 | `make memory-inputs` | Memory input pins and ingress ports with their hold buffers, hold slack at FF and setup slack at SS |
-| `make picture` | Layout picture of the routed block, `build/flow/reports/eco.png`, committed as `runs/final.png` |
+| `make picture` | Layout picture of release 1.2's routed block, `build/flow/reports/eco.png`, committed as `runs/final.png` |
+| `make wraps-picture` | Layout picture of release 1.3's database with the ECO's cells in black, `build/flow/reports/wraps.png`, committed as `runs/wraps.png` |
 
 `build/` holds every result. Make it a link to a folder outside the checkout if you want results to survive
 a fresh clone.
