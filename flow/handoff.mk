@@ -142,3 +142,38 @@ handoff-folder: views
 	  --views-period-ps $(VIEWS_LIB_PERIOD_PS) --run $(HANDOFF_RUN) --out $(HANDOFF_DIR)/README.txt
 	@$(PYTHON) scripts/handoff_manifest.py $(HANDOFF_DIR)
 	@echo "handoff: $(HANDOFF_DIR) complete"
+
+# Write the views of a release five times, each copy by its own make and OpenROAD processes in a process
+# environment of its own (HOME as given, empty, missing or unset; 4, 1 or 8 threads), and require every copy to
+# equal the others and the committed views byte for byte. VIEWS_REPEAT names the release: eco (release 1.2),
+# wraps (release 1.3) or margin (release 1.4). The flow's settings are made once, ahead of the copies.
+VIEWS_REPEAT ?= eco
+VIEWS_REPEAT_DIR = $(FLOW_BUILD)/views_repeat/$(VIEWS_REPEAT)
+VIEWS_REPEAT_ODB_eco = $(ECO_ODB)
+VIEWS_REPEAT_GRADES_eco = $(GRADES)
+VIEWS_REPEAT_COMMITTED_eco = views
+VIEWS_REPEAT_ODB_wraps = $(WRAPS_ODB)
+VIEWS_REPEAT_GRADES_wraps = $(WRAPS_GRADES)
+VIEWS_REPEAT_COMMITTED_wraps = views/wraps
+VIEWS_REPEAT_ODB_margin = $(MARGIN_ODB)
+VIEWS_REPEAT_GRADES_margin = $(MARGIN_GRADES)
+VIEWS_REPEAT_COMMITTED_margin = views/margin
+VIEWS_REPEAT_ENV = 1:HOME=$$HOME:4 2:HOME=$$empty:4 3:HOME=/nonexistent:4 4:-u_HOME:1 5:HOME=$$empty:8
+.PHONY: views-repeat
+views-repeat: $(FLOW_VARS)
+	@set -e; test -n "$(VIEWS_REPEAT_ODB_$(VIEWS_REPEAT))" || { echo "views-repeat: FAIL no release $(VIEWS_REPEAT)"; exit 1; }; \
+	rm -rf $(VIEWS_REPEAT_DIR); mkdir -p $(VIEWS_REPEAT_DIR); empty=$$(mktemp -d); \
+	echo "views-repeat: five copies of the views of $(VIEWS_REPEAT_ODB_$(VIEWS_REPEAT)) in $(VIEWS_REPEAT_DIR)"; \
+	for entry in $(VIEWS_REPEAT_ENV); do \
+	  IFS=: read copy setting threads <<< "$$entry"; \
+	  ( env $${setting/_/ } $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) -o $(FLOW_VARS) views \
+	      VIEWS_ODB=$(VIEWS_REPEAT_ODB_$(VIEWS_REPEAT)) GRADES="$(VIEWS_REPEAT_GRADES_$(VIEWS_REPEAT))" \
+	      VIEWS_DIR=$(VIEWS_REPEAT_DIR)/$$copy VIEWS_THREADS=$$threads > $(VIEWS_REPEAT_DIR)/$$copy.log 2>&1 \
+	    && echo "views-repeat: copy $$copy ($${setting/_/ }, $$threads threads) written" \
+	    || { echo "views-repeat: FAIL copy $$copy"; tail -5 $(VIEWS_REPEAT_DIR)/$$copy.log; exit 1; } ) & \
+	done; \
+	status=0; for job in $$(jobs -p); do wait $$job || status=1; done; rm -rf $$empty; \
+	test $$status -eq 0 || { echo "views-repeat: FAIL a copy was not written"; exit 1; }; \
+	$(PYTHON) scripts/views_repeat.py --label "views-repeat $(VIEWS_REPEAT)" --committed $(VIEWS_REPEAT_COMMITTED_$(VIEWS_REPEAT)) \
+	  --copies $(addprefix $(VIEWS_REPEAT_DIR)/,1 2 3 4 5) \
+	  --files mct.lef=views/mct.lef $(foreach grade,$(VIEWS_REPEAT_GRADES_$(VIEWS_REPEAT)),$(grade)_func.sdc) mct_shift.sdc $(VIEWS_LIB_FILES)

@@ -1,3 +1,6 @@
+# Resolved constraints of the mct block, written by flow/scripts/handoff.tcl (make views) with write_sdc.
+# The derates of single library cells, instances and nets stand in order of the object's name, since
+# write_sdc gives them in the order of the timer's memory addresses, which changes with the process's environment.
 ###############################################################################
 # Created by write_sdc
 ###############################################################################

@@ -68,6 +68,45 @@ proc require_period {expected} {
   puts [format "views: core_clk period %.1f ps" $period]
 }
 
+# write_sdc gives the derates of single library cells, instances and nets in the order of the timer's tables,
+# which are keyed by the objects' memory addresses, so that the order changes with the process's environment (an
+# empty HOME reverses the two memories' lines). Put those lines in order of their object's name, each object's
+# lines in write_sdc's own order, where the first of them stood, and say so at the top of the file.
+proc sort_object_derates {sdc} {
+  set channel [open $sdc]
+  set lines [split [read -nonewline $channel] "\n"]
+  close $channel
+  set groups {}
+  set first -1
+  set kept {}
+  foreach line $lines {
+    if {[regexp {^set_timing_derate .* (\[get_(lib_cells|cells|nets|pins) .*\])$} $line -> object]} {
+      if {$first < 0} {
+        set first [llength $kept]
+      }
+      dict lappend groups $object $line
+      continue
+    }
+    lappend kept $line
+  }
+  set sorted {}
+  foreach object [lsort [dict keys $groups]] {
+    lappend sorted {*}[dict get $groups $object]
+  }
+  if {$first >= 0} {
+    set kept [linsert $kept $first {*}$sorted]
+  }
+  set header [list \
+    "# Resolved constraints of the mct block, written by flow/scripts/handoff.tcl (make views) with write_sdc." \
+    "# The derates of single library cells, instances and nets stand in order of the object's name, since" \
+    "# write_sdc gives them in the order of the timer's memory addresses, which changes with the process's environment."]
+  set channel [open $sdc.sorted w]
+  puts $channel [join [concat $header $kept] "\n"]
+  close $channel
+  file rename -force $sdc.sorted $sdc
+  puts "views: [llength $sorted] derates of [dict size $groups] single objects put in order of name in $sdc"
+}
+
 # Functional or shift constraints, resolved against the routed tree at SS, into the file that VIEWS_SDC names:
 # one functional file for each speed grade, and one shift file for both
 if {$step in {func shift}} {
@@ -77,6 +116,7 @@ if {$step in {func shift}} {
   read_sdc flow/constraints/$step.sdc
   require_period [expr {$step eq "shift" ? 10000 : [views_period]}]
   write_sdc -no_timestamp -digits 4 $sdc
+  sort_object_derates $sdc
   puts "views: wrote $sdc"
   exit
 }
