@@ -41,7 +41,7 @@ include scripts/reports.mk
 include scripts/recovery_reports.mk
 include eco/wraps/sources.mk
 include eco/wraps/wraps.mk
-include scripts/wraps_rtl.mk
+include eco/margin/margin.mk
 
 .PHONY: test model cases bench mutants early early-ci fourstate signoff signoff-record signoff-release handoff clean
 
@@ -103,30 +103,51 @@ $(SUBMAKE) handoff-folder $(5) || failed="$$failed handoff:$(firstword $(1))"; \
 FOURSTATE_DESIGN=$(6) FOURSTATE_OUT=$(7) scripts/fourstate.sh || failed="$$failed fourstate:$(firstword $(1))"
 endef
 
-# Build release 1.2's database and views and the wraps ECO's database, then for each release: the whole sign-off
-# of each grade on its database, one after the other, then for each grade the project's own checks at its period
-# and the check of the Liberty view against its port paths, then the reports of every grade, the hand-off folder
-# and the four-state simulation. The ECO's views are built before its sign-off, which compares them with the
-# committed ones. Every step runs; the target fails if a verdict or a check failed. The flags are set per target,
-# because a variable given on make's command line reaches the flow's settings and would rerun every stage.
+# Release 1.4: the margin ECO's database, signed off under its own grades with release 1.3's function, with its
+# own views, reports and hand-off folder
+MARGIN_GRADES = mct_margin mct_1100_margin
+MARGIN_RUN ?= r22
+MARGIN_VIEWS_DIR = $(FLOW_BUILD)/views_margin
+MARGIN_SET = GRADES="$(MARGIN_GRADES)" VIEWS_ODB=$(MARGIN_ODB) VIEWS_DIR=$(MARGIN_VIEWS_DIR) HANDOFF_ODB=$(MARGIN_ODB) \
+  HANDOFF_GDS=$(MARGIN_GDS) HANDOFF_DIR=$(FLOW_BUILD)/handoff_margin HANDOFF_RUN=$(MARGIN_RUN) REPORT_ODB=$(MARGIN_ODB) \
+  SCAN_CHAINS_FILE=$(WRAPS_SCAN_CHAINS)
+
+# Build release 1.2's database and views, the wraps ECO's database and the margin ECO's database, then for each
+# release: the whole sign-off of each grade on its database, one after the other, then for each grade the
+# project's own checks at its period and the check of the Liberty view against its port paths, then the reports
+# of every grade, the hand-off folder and the four-state simulation. The ECOs' views are built before their
+# sign-off, which compares them with the committed ones. Every step runs; the target fails if a verdict or a
+# check failed. The flags are set per target, because a variable given on make's command line reaches the flow's
+# settings and would rerun every stage.
 signoff-record: SIGNOFF_FLAGS = --record
 signoff-release: SIGNOFF_FLAGS = --release
-signoff signoff-record signoff-release: eco views wraps
+signoff signoff-record signoff-release: eco views wraps margin
 	@failed=""; \
 	echo "signoff: release 1.2, $(ECO_ODB)"; \
 	$(call release_checks,$(GRADES),$(ECO_ODB),$(FLOW_BUILD)/eco.v,$(FLOW_BUILD)/scan_chains_cts.txt,,design.json,build/fourstate); \
 	echo "signoff: release 1.3, $(WRAPS_ODB)"; \
 	$(SUBMAKE) views $(WRAPS_SET) || failed="$$failed views:wraps"; \
 	$(call release_checks,$(WRAPS_GRADES),$(WRAPS_ODB),$(FLOW_BUILD)/wraps.v,$(WRAPS_SCAN_CHAINS),$(WRAPS_SET),eco/wraps/design.json,build/fourstate_wraps); \
-	$(SUBMAKE) wraps-rtl-check || failed="$$failed wraps-rtl-check"; \
-	$(SUBMAKE) wraps-rtl-fault || failed="$$failed wraps-rtl-fault"; \
+	echo "signoff: release 1.4, $(MARGIN_ODB)"; \
+	$(SUBMAKE) views $(MARGIN_SET) || failed="$$failed views:margin"; \
+	$(SUBMAKE) margin-views-ports || failed="$$failed margin-views-ports"; \
+	$(call release_checks,$(MARGIN_GRADES),$(MARGIN_ODB),$(FLOW_BUILD)/margin.v,$(WRAPS_SCAN_CHAINS),$(MARGIN_SET),eco/wraps/design.json,build/fourstate_margin); \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL$$failed"; exit 1; fi; \
-	echo "signoff: PASS $(GRADES) $(WRAPS_GRADES), own checks, views checks, reports, hand-off folders, four-state simulations and the ECO's egress proof"
+	echo "signoff: PASS $(GRADES) $(WRAPS_GRADES) $(MARGIN_GRADES), own checks, views checks, reports, hand-off folders and four-state simulations"
 
-# Views of the ECO's database, which its sign-off compares with views/wraps
-.PHONY: wraps-views
+# Views of the ECOs' databases, which their sign-off compares with views/wraps and views/margin
+.PHONY: wraps-views margin-views margin-views-ports
 wraps-views: wraps
 	@$(SUBMAKE) views $(WRAPS_SET)
+margin-views: margin
+	@$(SUBMAKE) views $(MARGIN_SET)
+
+# The margin ECO changes nothing at the ports: its Liberty views' port arcs must equal release 1.3's within 0.1 ps
+margin-views-ports:
+	@for corner in $(VIEWS_CORNERS); do \
+	  $(PYTHON) scripts/liberty_compare.py --reference views/wraps/mct_$$corner.lib --view $(MARGIN_VIEWS_DIR)/mct_$$corner.lib \
+	    --tolerance-ps 0.1 --label "margin-views-ports $$corner" || exit 1; \
+	done
 
 # Targets of one grade, run for every grade when GRADE is not given; each grade runs even if another failed
 ifeq ($(GRADE),)

@@ -948,9 +948,11 @@ registers of the tap fetch, sequencer, store and broadcast units behind them unp
 pairs them and passes. With ``u_tap_fetch.header_read_ptr`` listed, the pointer's fan-out is compared over the
 check's random runs, and 37 of its 16,403 compare points rest on them rather than on a proof (the stores'
 ``load_value_s`` bits 17 to 19, twelve ingress check registers and one broadcast tag register). ``equiv`` proves the
-ECO's database equal to the netlist of the patched RTL with no such entry, ``[frozen]`` shows every cell and
-connection outside the change to be r19's, and ``make wraps-rtl-check`` proves the egress gates of the patched
-netlist equal to the patched RTL by induction.
+ECO's database equal to the netlist of the patched RTL with no such entry, and ``[frozen]`` shows every cell and
+connection outside the change to be r19's. An own proof of the egress gates by induction (``make
+wraps-rtl-check``) stood in for the ``rtl`` check while that check failed on the ECO's database; since the check
+passes there (release build r21), the proof has left the project, which writes no copy of a check that the
+sign-off command makes.
 
 Own targets
 ~~~~~~~~~~~
@@ -1010,6 +1012,117 @@ new sinks) with their reason. They also keep every cell's connections, but for t
 registers, the scan input of the flip-flop after the stitched link and the removed gates, so the sign-off shows
 that the rest of the netlist is r19's. The sign-off reports the figures ``cells_added``, ``cells_removed``,
 ``cells_resized``, ``cells_moved`` and ``nets_rerouted``.
+
+Hold margin ECO (release 1.4)
+-----------------------------
+
+The chip times this block flat with its neighbours, and on this kit a flat run has read hold inside a block 4 to 6
+ps worse than the block's own sign-off. Release 1.3 signs off with +2.2 ps of hold at FF on one endpoint, the
+write-data input ``pair[3].u_store_a/u_macro/wdata_in[0]``, launched by ``lane[6].u_lane/result[0]``; every other
+endpoint has at least +8.0 ps (run r20). Release 1.4 gives every hold endpoint at least +7.0 ps at sign-off by a
+timing ECO on release 1.3's routed database, ``build/flow/wraps.odb``. The function, ports, pins, outline,
+macros, clock tree and LEF stay as released, and so do the RTL, bench, cases, flow and both earlier ECO stages,
+so ``make`` rebuilds r19's and r20's databases unchanged before it.
+
+Target
+~~~~~~
+
+The hold target is 7.0 ps at sign-off, at SS and FF, in func and shift, in both grades: the 6 ps of flat-timing
+loss seen on this kit and 1 ps for run-to-run drift and round-off (the store input moved 0.1 ps between r19 and
+r20 with no change near it). A 6 ps target would leave the chip 0 to 2 ps and nothing for drift. The stage stops
+only when every endpoint reads at least the target plus the correlation's worst difference (below) on its own
+timing. Setup stays positive everywhere, and the worst setup of each path group stays within 1 ps of r20's, except
+on the repaired paths, whose setup is reported before and after.
+
+Method
+~~~~~~
+
+The stages are in ``eco/margin/``; ``make margin`` runs them and writes ``build/flow/margin.odb`` beside
+``wraps.odb``, with its DEF, netlist, extraction and GDS.
+
+#. Reference. The sign-off command runs its slack check on r20's database under ``signoff/mct_wraps.toml`` and
+   ``signoff/mct_1100_wraps.toml`` (``--only slack``, into ``build/margin/reference``), which gives its hold
+   slack at every endpoint, mode and corner.
+#. Correlation. Before any repair the stage extracts r20's wires with the kit's extraction rules and the
+   platform's via resistances, as the sign-off extracts them, and times r20 in eight sessions, one a grade, mode
+   and corner (func and shift, SS and FF, at 1,000 and 909 ps), each with one corner's libraries and the
+   sign-off's own constraint files, with OCV and the memories' 10% check derate. It compares its hold slack
+   with the sign-off's at every endpoint that signs off below 12 ps in any of those sessions, and stops unless
+   they agree within 0.5 ps. The worst difference is added to the stop rule for every endpoint, repaired or
+   not (``build/margin/correlation.tsv``).
+#. Repair (``eco/margin/repair.tcl``). For each endpoint below the target plus that difference, a delay cell is
+   inserted on the branch of the net that feeds only that endpoint: the smallest of the kit's HB cells that the
+   flow's hold repair takes (``HOLD_DELAY_CELLS``) that reads the endpoint at the bound plus 1 ps with the split
+   nets still unextracted, which reads hold low. It goes on the free site nearest the branch (the least added
+   wire from driver to endpoint), never inside a macro's 2 um halo, which holds the memories' pin-access strip,
+   and only where no other net, clock nets among them, has wire or a via on M1 to M3 within one M2 pitch of the
+   cell. The fill cells under it are removed, and the rest of their span is filled again after routing. Every
+   start cell keeps its master and place; no whole-design repair runs.
+#. Routing. Only the split nets lose their wires and are routed again; every other wire stays as released. The
+   router may route another net again only where it names it for a violation or a pin without access, and such a
+   net is listed; a clock net never is, and the stage fails if one would be. ``eco/margin/net_diff.py`` compares
+   the routing of every net in the DEF before and after, lists each net that differs, and fails on a clock net.
+   The stage fails on any routing or antenna violation left.
+#. Judgement. Each round is extracted afresh and timed in the eight sessions. The stage repeats from its last
+   database while an endpoint is below the bound, for at most three rounds, and fails if one is still below after
+   the third. Each round's tables, repairs, fill and nets are in ``build/margin/round<N>``.
+
+Sign-off
+~~~~~~~~
+
+``signoff/mct_margin.toml`` (1.0 GHz) and ``signoff/mct_1100_margin.toml`` (1.1 GHz) include the same locked limits
+as their grade and judge the margin database with release 1.3's design description, bench, synthesized netlist
+and ``[[retimed]]`` entry. Their ``[frozen]`` table takes r20's database as start and keeps ports, pins, pin order,
+outline, placement, clock tree and netlist, with the delay cells (``margin_hold_*``) listed as exceptions with
+their reason. The nets that they split and the fill cells removed and added are counted by the stage and listed
+in the run record. The views of the margin database are in ``views/margin/``; the LEF stays release 1.0's, and
+``make margin-views-ports`` requires every port arc of its Liberty views to equal ``views/wraps/`` within 0.1 ps.
+
+Own targets
+~~~~~~~~~~~
+
+Set before the first ``margin`` run from r20's sign-off, and reported in the run record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Target
+     - Reason
+   * - Endpoints to repair
+     - Every endpoint below 7.0 ps plus the correlation's difference; on r20 that is
+       ``pair[3].u_store_a/u_macro/wdata_in[0]`` alone (+2.2 ps at FF in both modes and grades)
+     - The next endpoints sign off at +8.06 ps and more
+   * - Logic cells added
+     - The delay cells only: one for that endpoint, at most one an endpoint a round
+     - The endpoint needs about 5 ps; the smallest HB cell gives about 14 ps at FF
+   * - Logic cells removed, resized and moved
+     - 0, 0 and 0 (``cells_removed``, ``cells_resized``, ``cells_moved``)
+     - Start cells are untouched
+   * - Fill cells
+     - Removed only under a delay cell, and their span filled again: a handful of each
+     - A delay cell covers four to seven sites
+   * - Nets rerouted
+     - The split nets only: two (``nets_rerouted``), none of them a clock net
+     - No other net has wire over the cell on M1 to M3
+   * - Hold
+     - At least +7.0 ps at SS and FF, func and shift, both grades; about +8.0 ps at FF (the next endpoint, a scan
+       input) and +26.7 ps at SS, with the repaired input at about +15 ps
+     - The target above
+   * - Setup
+     - Positive; each path group's worst within 1 ps of r20's (+139.5 ps and +48.5 ps at SS); the repaired input
+       loses about 10 to 20 ps of its +387.6 ps at 909 ps
+     - The delay cell adds delay to that input's paths only
+   * - Clock tree
+     - Unchanged: insertion 279.7, 209.7 and 171.2 ps and skew 42.8, 35.3 and 31.4 ps at SS, TT and FF
+     - No clock net is touched
+   * - Scan chains
+     - Unchanged: 633 to 642 flip-flops, every chain shifts
+     - No flip-flop or scan net is touched
+   * - Other
+     - LEF equal to release 1.0's; port arcs within 0.1 ps of ``views/wraps/``; SLVT at most 28% (22.4% in r20);
+       IR drop and power (estimates) against r20
+     - The change is inside the block
 
 Verification plan
 -----------------

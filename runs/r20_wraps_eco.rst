@@ -15,8 +15,9 @@ so the ``mct`` and ``mct_1100`` sign-offs judge the released layout.
 Netlist
 -------
 
-The patched RTL was synthesised with the release's script. Every module but the egress came out as in release
-1.2, and the cone comparison on 4,096 random values found exactly the registers that the change should touch:
+The patched RTL was synthesised with the release's script. Its registers outside the egress came out as in release
+1.2, but its gates did not everywhere: the ingress, whose RTL is unchanged, got other gates (see the end of this
+record). The cone comparison on 4,096 random values found exactly the registers that the change should touch:
 
 .. code-block:: text
 

@@ -38,6 +38,9 @@ step wraps-model make wraps-model
 step wraps-cases make wraps-cases
 step wraps-bench make wraps-bench
 
+# The project's own comparison scripts on good and bad inputs
+step own-scripts bash tests/faults/own_scripts.sh
+
 # Four-state reset simulation
 step fourstate scripts/fourstate.sh
 
