@@ -9,7 +9,7 @@ proc session_fail {message} {
 }
 
 proc session_env {name default} {
-  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
+  expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default} ;# stamp: every caller names the variable as a plain word
 }
 
 # Write a copy of a Liberty file without the condition "(ENA) + (!ENA * SE)" on each clock gate's CLK to

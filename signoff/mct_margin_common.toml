@@ -16,15 +16,18 @@ committed = "views/margin/*.lib"
 built = "build/flow/views_margin/*.lib"
 
 # The ECO starts from release 1.3's routed database. Ports, pins, outline, placement, clock tree and every cell's
-# connections stay as released but for the delay cells and the nets that they split, which the run record lists.
+# connections stay as released but for the delay cells and the nets that they split, which the run record lists;
+# the netlist item names each cell with a changed connection, so the memory whose input a delay cell drives is
+# listed too.
 # Fill cells removed under a delay cell and the fill cells put in the rest of their span are counted by the stage.
 [frozen]
 start = "build/flow/wraps.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
 except = [
   "margin_hold_*",
+  "pair[3].u_store_a.u_macro",
 ]
-reason = "margin_hold_* are the delay cells that the margin ECO puts on the branch of each hold endpoint below its target, each on the net that it splits (margin_hold_net_*); the endpoints, their old nets and the fill under the cells are listed in the run record"
+reason = "margin_hold_* are the delay cells that the margin ECO puts on the branch of each hold endpoint below its target, each on the net that it splits (margin_hold_net_*); pair[3].u_store_a.u_macro is the memory whose input wdata_in[0] the first of them now drives, with its master, place and every other connection as released; the endpoints, their old nets and the fill under the cells are listed in the run record"
 
 # Release 1.2's synthesis cloned the header read pointer of the tap fetch unit into an unnamed flip-flop,
 # u_tap_fetch._6001_, which takes the same D input as header_read_ptr; the ECOs keep both cells as released. On

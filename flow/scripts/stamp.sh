@@ -89,6 +89,7 @@ read_setting() {
 }
 
 # Find the settings that a script reads
+literal_mark='stamp: every caller names the variable as a plain word'
 scan() {
   local file=$1 inside=0 word index pattern name number line argument
   if [[ $file == "$checkout"/* ]]; then
@@ -100,7 +101,9 @@ scan() {
     fi
   done < <(grep -ohE '[A-Za-z_][A-Za-z0-9_]*' "$file" | LC_ALL=C sort -u)
 
-  # Take a computed name as a pattern. ORFS's helpers take names as plain words, which the scan above finds.
+  # Take a computed name as a pattern. ORFS's helpers take names as plain words, which the scan above finds. A
+  # project's line that carries the literal mark reads a name that each caller gives as a plain word, which the
+  # scan above finds in the caller.
   while read -r index; do
     if [[ $index =~ ^[A-Za-z_][A-Za-z0-9_]*$ ]]; then
       if [ "$inside" = 1 ] || [ -n "${value[$index]+set}" ]; then
@@ -119,7 +122,8 @@ scan() {
         read_setting "$name"
       fi
     done
-  done < <(grep -oE '(^|[^A-Za-z0-9_])env\([^)]*\)' "$file" | sed -E 's/^.*env\((.*)\)$/\1/' | LC_ALL=C sort -u)
+  done < <(grep -v "$literal_mark" "$file" | grep -oE '(^|[^A-Za-z0-9_])env\([^)]*\)' | sed -E 's/^.*env\((.*)\)$/\1/' \
+    | LC_ALL=C sort -u)
 
   # Follow the project's sources. The caller lists the kit's scripts.
   [ "$inside" = 1 ] || return 0
