@@ -127,7 +127,7 @@ foreach inst [$block getInsts] {
   }
 }
 if {![llength $holds]} {
-  session_fail "no instance named hold<number> or wraps_hold_<number> in the database"
+  session_fail "no instance named hold<number>, wraps_hold_<number> or margin_hold_<round>_<number> in the database"
 }
 
 # List the delay cells and hold-size buffers outside the rule that sit between a flop and D or SI pins only
@@ -136,7 +136,7 @@ foreach inst $others {
   set loads [trace_forward $inst]
   if {[llength $loads] && [llength [lsearch -all -inline -not -regexp $loads {^(si|d) }]] == 0 && [lindex [trace_back [input_iterm $inst] INPUT] 0] eq "register"} {
     lappend outside [$inst getName]
-    puts "hold: [$inst getName] ([[$inst getMaster] getName]) lies between a flop and only D or SI pins but is not named hold<number> or wraps_hold_<number>"
+    puts "hold: [$inst getName] ([[$inst getMaster] getName]) lies between a flop and only D or SI pins but is not named hold<number>, wraps_hold_<number> or margin_hold_<round>_<number>"
   }
 }
 
@@ -237,7 +237,7 @@ if {$chains_file ne ""} {
 # Write the counts
 set total [llength $holds]
 set lines [list "Hold buffers by path class, database [session_env REPORT_ODB build/flow/eco.odb]" ""]
-lappend lines "A hold buffer is an instance whose leaf name is hold<number>, as repair_timing -hold names them, or wraps_hold_<number>, as the wraps ECO names its own."
+lappend lines "A hold buffer is an instance whose leaf name is hold<number>, as repair_timing -hold names them, wraps_hold_<number>, as the wraps ECO names its own, or margin_hold_<round>_<number>, as the margin ECO names its delay cells."
 lappend lines "Each is traced through buffers to its loads and back to its driver; where logic lies in between,"
 lappend lines "the worst hold path through the buffer gives the startpoint or endpoint."
 lappend lines ""

@@ -339,7 +339,7 @@ proc bus_label {bus} {
 set lines {}
 lappend lines "Memory input pins and ingress ports[expr {$run ne "" ? " of run $run" : ""}], written by scripts/memory_inputs.tcl from $odb and $spef_dir/FF.spef and SS.spef"
 lappend lines [format "Mode func, hold at FF, setup at SS with core_clk at %.1f ps, slack in ps" $period]
-lappend lines "A hold buffer is an instance named hold<number> or wraps_hold_<number>. At the pin counts those between the pin and the gate that drives"
+lappend lines "A hold buffer is an instance named hold<number>, wraps_hold_<number> or margin_hold_<round>_<number>. At the pin counts those between the pin and the gate that drives"
 lappend lines "it, traced back through buffers, and in the cone those anywhere between the launching registers and the pin."
 lappend lines ""
 

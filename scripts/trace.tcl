@@ -5,10 +5,10 @@ proc is_buffer {inst} {
   expr {$cell ne "NULL" && [$cell is_buffer]}
 }
 
-# A hold buffer: repair_timing -hold names its buffers hold<number>, and the wraps ECO's repair stage its own
-# wraps_hold_<number>
+# A hold buffer: repair_timing -hold names its buffers hold<number>, the wraps ECO's repair stage its own
+# wraps_hold_<number>, and the margin ECO its delay cells margin_hold_<round>_<number>
 proc is_hold {name} {
-  regexp {(^|/)(hold|wraps_hold_)\d+$} $name
+  regexp {(^|/)(hold\d+|wraps_hold_\d+|margin_hold_\d+_\d+)$} $name
 }
 
 # Find the registers by instance name
