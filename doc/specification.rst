@@ -1073,8 +1073,9 @@ Sign-off
 ``signoff/mct_margin.toml`` (1.0 GHz) and ``signoff/mct_1100_margin.toml`` (1.1 GHz) include the same locked limits
 as their grade and judge the margin database with release 1.3's design description, bench, synthesized netlist
 and ``[[retimed]]`` entry. Their ``[frozen]`` table takes r20's database as start and keeps ports, pins, pin order,
-outline, placement, clock tree and netlist, with the delay cells (``margin_hold_*``) listed as exceptions with
-their reason. The nets that they split and the fill cells removed and added are counted by the stage and listed
+outline, placement, clock tree and netlist, with the delay cells (``margin_hold_*``) and each cell whose input a
+delay cell now drives (in run r22 the memory ``pair[3].u_store_a.u_macro``, with its master, place and other
+connections unchanged) listed as exceptions with their reason. The nets that they split and the fill cells removed and added are counted by the stage and listed
 in the run record. The views of the margin database are in ``views/margin/``; the LEF stays release 1.0's, and
 ``make margin-views-ports`` requires every port arc of its Liberty views to equal ``views/wraps/`` within 0.1 ps.
 
