@@ -7,7 +7,8 @@ design work, rows S1 to S4 from later cases held against the plan, and rows C1 t
 block at 1.0 GHz. Rows G1 to G4 came from the review of the plan for the 1.1 GHz grade, and rows G5 to G8 from
 the review of the architecture changes made to close that grade. Rows H1 to H5 came from the review of the plan
 to recover the hold buffers of release 1.1 on the same layout. Rows E1 to E4 came from the review of the plan for
-the wraps ECO of release 1.3 on release 1.2's routed database.
+the wraps ECO of release 1.3 on release 1.2's routed database, and rows M1 to M4 from the review of the plan for
+the hold margin ECO of release 1.4 on release 1.3's routed database.
 
 .. list-table::
    :header-rows: 1
@@ -333,3 +334,43 @@ the wraps ECO of release 1.3 on release 1.2's routed database.
        55:48), and their inputs join an existing net only where every pin of that net lies inside the egress
        region, or where a register drives it.
      - The ECO's list of nets whose pins changed, with the place of their pins (run r20)
+   * - M1
+     - The stage times its own extraction and repairs what it reads below 6 ps. The record of r18 puts the
+       repair's misreading of the memory input at about 10 ps, which leaves about 4 ps between a routed-wire
+       reading and the sign-off's 2.2 ps without a stated cause, about what the memories' 10% check derate adds.
+       The stage could then list no endpoint, write a database equal to r20's and measure no difference, since it
+       compared only repaired endpoints.
+     - high
+     - Before any repair the stage times r20's database with the sign-off's own constraint files (the derate
+       included), corners, OCV and an extraction of the routed wires, compares its hold slack with the sign-off's
+       at every endpoint below 12 ps, stops unless they agree within 0.5 ps, and adds the worst difference to the
+       stop rule for every endpoint. ``make margin-correlation-fault`` shows the stop on a table that disagrees.
+     - The stage's correlation table: 388 endpoints in each of four FF sessions, worst difference 0.00 ps (run
+       r22, ``runs/r22_margin_eco.rst``)
+   * - M2
+     - The stores' pins sit along one edge on M4, and a delay cell "beside the pin" lands in their pin-access
+       strip. Rerouting every net with M1 to M3 wire over a new cell would then move the neighbouring write-data
+       inputs (+8.0 ps endpoints, which lost 6 to 10 ps in earlier reroutes) and possibly the store's clock net.
+     - high
+     - The cell goes on the branch that feeds only the failing input, outside the macros' 2 um halo, on a site
+       with no other net's M1 to M3 wire or via within one M2 pitch; only the split nets are routed again, a clock
+       net never (the stage fails if one would be), any other net that differs in the DEF is listed and timed,
+       and the clock report runs on the new database.
+     - The stage's list of routed nets and its DEF comparison (2 nets, both split, no clock net) and the own
+       clock report of the margin database (run r22; release build r23)
+   * - M3
+     - A 6 ps target equals the worst flat-timing loss seen on this kit, so the chip would be left with 0 to 2 ps
+       and nothing for drift (the input moved 0.1 ps between r19 and r20 with no change near it).
+     - medium
+     - The target is 7 ps at sign-off: 6 ps of flat loss and 1 ps for drift and round-off. The integration notes
+       list any endpoint below it.
+     - The sign-off's hold figure at FF and SS, both modes and grades: +8.06 ps at FF and +26.7 ps at SS (run
+       r22; release build r23)
+   * - M4
+     - A routed and filled database has no free site, but the plan allowed no removed cell and ``[frozen]`` no
+       fill change.
+     - medium
+     - The fill cells under a delay cell are removed and their span filled again, counted by the stage as their
+       own class; logic cells removed, resized and moved stay 0.
+     - The ``[frozen]`` figures (1 cell added, 0 removed, 0 resized, 0 moved, 2 nets routed again) and the stage's
+       fill list (3 removed, 2 added) (run r22; release build r23)

@@ -78,7 +78,14 @@ rebuilds them into ``build/flow/views/``, and the ``rebuilt`` check of each grad
 sets to be equal, with Liberty figures within 1% or 0.5 ps. ``make views-check`` compares the SS view with the
 port paths of each grade's sign-off, see `Port budgets`_.
 
-Release 1.3 (the wrapped-group count, the product) keeps the LEF, pins and outline, so a top placed with
+Release 1.4 (the hold margin ECO, the product) keeps release 1.3's function, LEF, pins, outline and clock tree.
+Its Liberty views and resolved SDC files are in ``views/margin/`` (``mct_margin_func.sdc`` at 1000 ps,
+``mct_1100_margin_func.sdc`` at 909 ps, ``mct_shift.sdc``), and its hand-off folder is
+``build/flow/handoff_margin``. Its resolved SDC files equal release 1.3's, and every port arc of its Liberty views
+lies within 0.011 ps of ``views/wraps/`` (``scan_out[2]`` at SS, run r22), so a top that holds release 1.3's views
+times the same ports.
+
+Release 1.3 (the wrapped-group count) keeps the LEF, pins and outline, so a top placed with
 release 1.2's abstract takes it unchanged. Its Liberty views and resolved SDC files are in ``views/wraps/``
 (``mct_wraps_func.sdc`` at 1000 ps, ``mct_1100_wraps_func.sdc`` at 909 ps), and its hand-off folder is
 ``build/flow/handoff_wraps``. Use these views, not release 1.2's, with release 1.3: the ECO routed again the output
@@ -383,7 +390,9 @@ memory input's 50 ps hold time is judged as 55 ps. The memory clock's lead cover
 and hold repair makes up the rest with the kit's ``HB4xp67`` delay cells. Run r19 has 888 hold buffers, all
 ``HB4xp67``, and 676 of them lie in the paths to memory inputs (``make hold-report``, both grades). Hold at FF
 is +2.1 ps in run r19, on the memory input ``pair[3].u_store_a/u_macro/wdata_in[0]``, and every other endpoint
-has 8.0 ps or more (sign-off and hold report, both grades).
+has 8.0 ps or more (sign-off and hold report, both grades). Release 1.4 puts one ``HB1xp67`` delay cell on that
+input (``margin_hold_1_0``), which then reads +23.7 ps at FF, and the worst hold of the block at FF is +8.06 ps on
+a scan input (runs r22 and r23, both grades).
 
 The tree is the same in both grades. The own clock report ran once for each grade, with that grade's sign-off
 parasitics, and both runs gave the figures below. Both sign-offs give the same mean arrival at the port
@@ -568,13 +577,15 @@ that grade's power report.
 Open items
 ----------
 
-- Hold at FF has 2.1 ps of margin in both sign-offs of run r19, on the memory input
-  ``pair[3].u_store_a/u_macro/wdata_in[0]``, below the ECO stage's 8 ps target. Every other endpoint has 8.0 ps
-  or more, and the sign-off's check already holds the 8 ps hold uncertainty and the memories' derated 55 ps hold
-  time. That input lies inside the block, so the chip's clock arrival does not change its margin, but a flat
-  timing run of a whole chip can read hold inside a block some picoseconds worse than the block's own sign-off
-  does, with the chip's extraction around it: where the chip is timed flat, check this input there. Release 1.3
-  reads 2.2 ps on the same input.
+- Hold margin for flat chip timing. Release 1.4 signs off with at least +8.06 ps of hold at FF and +26.7 ps at
+  SS, in func and shift, at both grades (release build r23; run r22), against the 7.0 ps that the block keeps for a
+  flat chip run: on this kit such a run has read hold inside a block 4 to 6 ps worse than the block's own
+  sign-off, and 1 ps is left for drift and round-off. No endpoint of release 1.4 is below 7 ps. The 20 worst hold
+  paths at FF of each mode begin at +8.06 ps (``lane[6].u_lane/u_multiplier/sum_row[16]$_DFF_P_/SI``); all but two
+  are scan inputs of the block's own flip-flops, and the two are the memory inputs
+  ``pair[1].u_store_b/u_macro/wdata_in[25]`` (+8.53 ps) and ``pair[3].u_store_b/u_macro/wdata_in[0]`` (+8.71 ps)
+  (hold report, run r22). Release 1.3 reads +2.2 ps on the memory input
+  ``pair[3].u_store_a/u_macro/wdata_in[0]``; where release 1.3 is timed flat, check that input there.
 - At the ports, hold at FF has 27.8 ps of margin on the paths from the stream inputs, 17.8 ps from ``scan_in``
   and 62.1 ps to the outputs in run r19 (see `Clock`_). The chip's own clock arrival at the block and at its
   neighbours decides the hold margin across the interface, so check it at the chip level.

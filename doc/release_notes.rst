@@ -1,6 +1,99 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with at least +7.0 ps of hold at every endpoint at sign-off, at SS and FF, in func and
+shift, in both grades, so that a chip that times the block flat with its neighbours keeps its hold: on this kit a
+flat run has read hold inside a block 4 to 6 ps worse than the block's own sign-off, and 1 ps is left for drift and
+round-off. Release 1.3 signed off with +2.2 ps at FF on the memory input ``pair[3].u_store_a/u_macro/wdata_in[0]``.
+The change is a timing ECO on release 1.3's routed database r20: one ``HB1xp67_ASAP7_75t_L`` delay cell on that
+input's branch, outside the memory's halo, with only the two nets that it splits routed again and its row filled
+again. The function, ports, pins, outline, macros, clock tree and LEF are release 1.3's, and so are the resolved
+constraints; the Liberty views are in ``views/margin/``, and their port arcs lie within 0.011 ps of release 1.3's.
+
+Release 1.4 is the product. The margin database of run r22 passed ``signoff run signoff/mct_margin.toml
+--release`` (1.0 GHz) and ``signoff run signoff/mct_1100_margin.toml --release`` (1.1 GHz) in the release build
+r23, which rebuilt it from a clean checkout of 7f43794 with an empty build folder. Releases 1.3 and 1.2 stay
+buildable and pass their configurations with ``--release`` in the same build. The hand-off folder of release 1.4
+is ``build/flow/handoff_margin``.
+
+What changed
+~~~~~~~~~~~~
+
+* ``eco/margin/`` holds the stages (``make margin``). Before any repair they time r20's database with the
+  sign-off's own constraint files, corners, OCV and an extraction of the routed wires, and stop unless their hold
+  slack agrees with the sign-off's within 0.5 ps at every endpoint below 12 ps (388 endpoints, worst difference
+  0.00 ps). Each round puts a delay cell on the branch of each endpoint below the target, on a free site with no
+  other net's M1 to M3 wire over it, routes only the split nets, fails on a clock net or a routing violation,
+  compares every net of the DEF before and after, and judges the round on a fresh extraction.
+* ``signoff/mct_margin.toml`` and ``signoff/mct_1100_margin.toml`` judge the margin database with release 1.3's
+  design description, patched bench, synthesized netlist and ``[[retimed]]`` entry, with a ``[frozen]`` table that
+  starts from r20 and lists the delay cell and the memory whose input it drives.
+* ``make margin-views-ports`` compares the port arcs of the margin database's Liberty views with
+  ``views/wraps/`` within 0.1 ps.
+* The resolved SDC views of every release put the per-cell timing derates in order of the cell's name, since
+  ``write_sdc`` writes them in the order of the timer's memory addresses; ``make views-repeat`` writes a release's
+  views five times in separate processes and environments and compares them. Release 1.3's first rebuild on another
+  machine, from a clean checkout of e7ed237, had failed on ``rebuilt`` for that order alone (lines 1205 to 1212 of
+  its resolved SDC), with every other check and figure as released; the release build r23, from a clean checkout of 7f43794, signs
+  release 1.3 off again with the reordered views, with the same figures (``runs/r23_release_14.rst``).
+* The egress proof of release 1.3 (``make wraps-rtl-check``, ``make wraps-rtl-fault`` and their scripts) is
+  removed from ``make signoff`` and the repository. It stood in for the sign-off's ``rtl`` check while that check
+  was listed as a fault of the command; the check passes on release 1.3's database since run r21, and the project
+  writes no copy of a check that the command makes.
+* The hold report, the scan-link and the memory-input reports count the margin ECO's delay cells
+  (``margin_hold_<round>_<number>``) as hold buffers, and the content stamp follows the timing sessions' reader of
+  variables.
+
+What was run
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Command
+     - Verdict
+   * - r22
+     - ``make margin-views`` in the main checkout at 30d1dbf with an empty build folder, after the stamp fix of
+       7f43794; ``signoff run`` of both margin configurations at 7f43794 (``runs/r22_margin_eco.rst``)
+     - ``margin: PASS after 1 rounds``; both sign-offs 30 passed, failed on ``frozen`` (the memory whose input the
+       delay cell drives, then listed under ``except``; ``--only frozen`` passed) and on ``record`` (no row yet)
+   * - r23
+     - ``make signoff-record`` in a clean checkout of 7f43794 with an empty build folder
+       (``runs/r23_release_14.rst``)
+     - ``SIGNOFF PASS`` for ``mct`` and ``mct_1100`` (30 passed each), ``mct_wraps`` and ``mct_1100_wraps`` (31
+       passed each) and ``mct_margin`` and ``mct_1100_margin`` (31 passed each; not applicable: antenna, levels,
+       record), with own checks, views checks, the port-arc comparison, reports, three hand-off folders and three
+       four-state simulations passed; r19's, r20's and r22's databases rebuilt byte for byte
+   * - r23, release bars
+     - ``signoff run --release`` of all six configurations on the same build at 7f43794
+     - ``SIGNOFF PASS mct: 31 passed``, ``SIGNOFF PASS mct_1100: 31 passed``, ``SIGNOFF PASS mct_wraps: 32 passed``,
+       ``SIGNOFF PASS mct_1100_wraps: 32 passed``, ``SIGNOFF PASS mct_margin: 32 passed`` and ``SIGNOFF PASS
+       mct_1100_margin: 32 passed``
+
+Figures of the release
+~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is +8.06 ps at FF and +26.7 ps at SS in func and shift at both grades; setup at SS is +139.5 ps at 1.0 GHz
+and +48.5 ps at 1.1 GHz, as in release 1.3. The repaired input reads +23.7 ps of hold at FF and +341.9 ps of setup
+at 909 ps (+387.6 ps in release 1.3). ``[frozen]`` counts 1 cell added, 0 removed, 0 resized, 0 moved and 2 nets
+routed again; the stage removed 3 fill cells and added 2. 33,913 cells are placed, of 4,972.3 um2. Clock
+insertion and skew, scan chains, SLVT share, IR drop and power equal release 1.3's. ``runs/r22_margin_eco.rst``
+compares every path group with r20.
+
+Open items
+~~~~~~~~~~
+
+* The repaired input lost 45.7 ps of setup at SS, where the specification expected 10 to 20 ps: the delay cell's
+  own delay at SS and its 9.69 um detour to the nearest free site outside the memory's halo.
+* The ``rtl`` check of the ECO configurations rests 37 of its 16,403 compare points on its random runs, because of
+  the ``[[retimed]]`` entry of release 1.3; ``equiv`` proves the margin database equal to the netlist of the
+  patched RTL in full.
+* The three surviving mutants of release 1.2 survive on the patched RTL too.
+
 Release 1.3
 -----------
 
@@ -11,7 +104,7 @@ its place and master, the clock tree keeps its 332 buffers, and the wires of eve
 released. The pins, outline and LEF are release 1.0's, so a top that holds release 1.2's LEF and views needs only
 the new Liberty views of ``views/wraps/``.
 
-Release 1.3 is the product. The ECO's database of run r20 passed ``signoff run signoff/mct_wraps.toml --release``
+Release 1.3 was the product until release 1.4. The ECO's database of run r20 passed ``signoff run signoff/mct_wraps.toml --release``
 (1.0 GHz) and ``signoff run signoff/mct_1100_wraps.toml --release`` (1.1 GHz) in the release build r21, which
 rebuilt it byte for byte from a clean checkout of 453bf7c. Release 1.2's database r19 stays buildable and passes
 ``signoff/mct.toml`` and ``signoff/mct_1100.toml`` with ``--release`` in the same build. The hand-off folder of
@@ -94,7 +187,8 @@ Open items
 * The ``rtl`` check of the ECO's configurations rests 37 of its 16,403 compare points on its random runs (64 runs
   of 20,000 cycles, no difference), because of the ``[[retimed]]`` entry above; release 1.2's configurations rest
   one. ``equiv`` proves the ECO's database equal to the netlist of the patched RTL in full.
-* Hold at FF is +2.2 ps on the store input that held r19's +2.1 ps, below the ECO stage's 8 ps target.
+* Hold at FF is +2.2 ps on the store input that held r19's +2.1 ps, below the ECO stage's 8 ps target; release
+  1.4 repairs it.
 * The ECO routed again the output nets over its new cells, so 53 ``out_tdata`` clock-to-output arcs move by more
   than 1 ps (``out_tdata[53]`` by 18.9 ps); a top must take the views of ``views/wraps/``.
 * Synthesis of the patched copy gives the ingress other gates than release 1.2's netlist, although its RTL is

@@ -162,6 +162,26 @@ specification's uncertainty. Before the clock tree the clock is ideal. TNS is th
      - 0 beyond the stock classes
      - 33,912
      - 4,972
+   * - r22 (909 ps)
+     - hold margin ECO on r20's database, sign-off of both margin grades (failed on ``frozen`` and ``record``,
+       closed in r23)
+     - +48.5 (1.1 GHz), +139.5 (1.0 GHz)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 beyond the stock classes
+     - 33,913
+     - 4,972
+   * - r23 (909 ps)
+     - release build of releases 1.3 and 1.4: r19, r20 and r22 rebuilt, sign-off of all six configurations with the
+       release bars
+     - +48.5 (1.1 GHz), +139.5 (1.0 GHz)
+     - 0
+     - +8.1 (FF)
+     - 0
+     - 0 beyond the stock classes
+     - 33,913
+     - 4,972
 
 From r12 on, setup is timed at the 1.1 GHz grade's 909 ps, and rows that name a stage after routing give the
 figures that stage's extraction gave, unless they say sign-off. Run r03 is the clock-tree study on the
@@ -188,4 +208,6 @@ Records
 * r19: :doc:`r19_release`
 * r20: :doc:`r20_wraps_eco`
 * r21: :doc:`r21_release_13`
+* r22: :doc:`r22_margin_eco`
+* r23: :doc:`r23_release_14`
 * Build stamps: :doc:`build_stamps`

@@ -29,6 +29,21 @@ mct_1100,setup_slack_ns,0.048145
 mct_1100,synth_cells,33220
 mct_1100,timed_endpoints,22508
 mct_1100,wire_length_um,189222
+mct_1100_margin,bench_klt_group_cycles,1087
+mct_1100_margin,bench_writeback_cycles,5
+mct_1100_margin,cell_area_um2,4972.33
+mct_1100_margin,core_area_um2,14949
+mct_1100_margin,die_area_um2,15496.6
+mct_1100_margin,excepted_endpoints,4
+mct_1100_margin,exceptions,4
+mct_1100_margin,hold_slack_ns,0.008061
+mct_1100_margin,max_delays_ns,0.4
+mct_1100_margin,period_ns,0.909
+mct_1100_margin,power_mw,94.9752
+mct_1100_margin,setup_slack_ns,0.04854
+mct_1100_margin,synth_cells,33252
+mct_1100_margin,timed_endpoints,22540
+mct_1100_margin,wire_length_um,190707
 mct_1100_wraps,bench_klt_group_cycles,1087
 mct_1100_wraps,bench_writeback_cycles,5
 mct_1100_wraps,cell_area_um2,4972.28
@@ -44,6 +59,21 @@ mct_1100_wraps,setup_slack_ns,0.04854
 mct_1100_wraps,synth_cells,33252
 mct_1100_wraps,timed_endpoints,22540
 mct_1100_wraps,wire_length_um,190697
+mct_margin,bench_klt_group_cycles,1087
+mct_margin,bench_writeback_cycles,5
+mct_margin,cell_area_um2,4972.33
+mct_margin,core_area_um2,14949
+mct_margin,die_area_um2,15496.6
+mct_margin,excepted_endpoints,4
+mct_margin,exceptions,4
+mct_margin,hold_slack_ns,0.008061
+mct_margin,max_delays_ns,0.4
+mct_margin,period_ns,1
+mct_margin,power_mw,86.5339
+mct_margin,setup_slack_ns,0.13954
+mct_margin,synth_cells,33252
+mct_margin,timed_endpoints,22540
+mct_margin,wire_length_um,190707
 mct_wraps,bench_klt_group_cycles,1087
 mct_wraps,bench_writeback_cycles,5
 mct_wraps,cell_area_um2,4972.28

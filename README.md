@@ -12,27 +12,61 @@ work in lockstep on eight pixel vectors of up to 32 components. The block is har
 
 The picture shows the routed block of release 1.3 (run r20's ECO database): the two coefficient banks on the
 west, the eight vector stores on the west side of their lane-pair tiles, the lanes coloured one by one, and in
-black the 98 cells that the ECO added in the egress column on the east edge. `runs/final.png` shows release 1.2's
+black the 98 cells that the ECO added in the egress column on the east edge. Release 1.4 adds one delay cell to
+it, east of the vector store `pair[3].u_store_a` at (74.4, 80.2) um. `runs/final.png` shows release 1.2's
 database of run r19.
 
 ## Status
 
-Release 1.3 is the product. It adds `wraps`, the count of wrapped groups, to bits 55:48 of the status beat, as an
-ECO on release 1.2's routed database r19 (`eco/wraps/`, the specification's section Functional ECO). The ECO's
-database of run r20, `build/flow/wraps.odb`, is signed off under both grades: `signoff run
-signoff/mct_wraps.toml --release` (1.0 GHz) and `signoff run signoff/mct_1100_wraps.toml --release` (1.1 GHz)
-gave `SIGNOFF PASS` (32 passed each) in the release build r21, which rebuilt r19's database and the ECO's, byte
-for byte, from a clean checkout of 453bf7c with an empty build folder. Its hand-off folder is
-`build/flow/handoff_wraps`, and its views are in `views/wraps/`; the LEF, pins and outline are release 1.0's.
-The figures of release 1.3 are in `runs/r20_wraps_eco.rst` and `runs/r21_release_13.rst`.
+Release 1.4 is the product. It is release 1.3 with every hold endpoint at +7.0 ps or more at sign-off, the margin
+that a flat chip run needs on this kit (4 to 6 ps of flat-timing loss and 1 ps for drift), by a timing ECO on
+release 1.3's routed database (`eco/margin/`, the specification's section Hold margin ECO). Release 1.3 signed off
+with +2.2 ps at FF on one memory input, `pair[3].u_store_a/u_macro/wdata_in[0]`; run r22 put one `HB1xp67` delay
+cell on that input's branch, routed only the two nets that it splits and filled its row again, and the input now
+reads +23.7 ps. The function, ports, pins, outline, macros, clock tree and LEF are release 1.3's. The margin
+database, `build/flow/margin.odb`, passed `signoff run signoff/mct_margin.toml --release` (1.0 GHz) and `signoff
+run signoff/mct_1100_margin.toml --release` (1.1 GHz) with `SIGNOFF PASS` (32 passed each) in the release build
+r23, which rebuilt r19's, r20's and r22's databases from a clean checkout of 7f43794 with an empty build
+folder. Its hand-off folder is `build/flow/handoff_margin`, and its views are in `views/margin/`. The figures are
+in `runs/r22_margin_eco.rst` and `runs/r23_release_14.rst`.
 
-Release 1.2 stays buildable and signed off: r19's routed database passes `signoff run signoff/mct.toml
---release` and `signoff run signoff/mct_1100.toml --release` again in r21 (31 passed each), as it did at commit
-45d72ad. Release 1.2 recovered the hold buffers of release 1.1 on the same RTL, outline, pins, macros, power grid
-and LEF. The runs are recorded in `runs/`, and the release notes, which also describe releases 1.1 (run r17,
-commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
+Releases 1.3 and 1.2 stay buildable and signed off: in the same build r23, release 1.3's database (r20) passes
+`signoff/mct_wraps.toml` and `signoff/mct_1100_wraps.toml` with `--release` (32 passed each), and release 1.2's
+(r19) `signoff/mct.toml` and `signoff/mct_1100.toml` (31 passed each). The release notes, which also describe
+releases 1.1 (run r17, commit 1c25892) and 1.0 (run r11, commit 3ff3eef), are in `doc/release_notes.rst`.
 
-Release 1.2's figures, which release 1.3 keeps outside the egress column (the second table compares the two):
+Release 1.3's first rebuild on another machine than its release build r21, from a clean checkout of e7ed237 with
+an empty build folder, failed on `rebuilt` in both of its configurations, with every other check and figure as
+released: its resolved SDC views came out with the per-cell timing derates of the two memories in the other order
+(lines 1205 to 1212). `write_sdc` writes those lines in the order of the timer's memory addresses, which can change
+from one process environment to another. Since commit e63dd52 the views put them in order of the cell's name, and
+`make views-repeat` writes each release's views five times in separate processes and environments and compares
+them byte for byte; release 1.3's views differ from the earlier ones only in a three-line header. The release
+build r23 at 7f43794 signs release 1.3 off again with these views (`runs/r23_release_14.rst`).
+
+Release 1.4 against release 1.3, at SS unless named; both databases rebuilt and signed off in the release build
+r23 (`runs/r22_margin_eco.rst`, `runs/r23_release_14.rst`):
+
+| Target | Specification or own target | Release 1.3 (r20) | Release 1.4 (r22) | Source |
+|---|---|---|---|---|
+| Verdict with `--release` | `SIGNOFF PASS` | `SIGNOFF PASS`, both grades (32 passed) | `SIGNOFF PASS`, both grades (32 passed) | sign-off, r23 |
+| Setup, 1.0 GHz and 1.1 GHz | positive | +139.5 ps, +48.5 ps | +139.5 ps, +48.5 ps | sign-off |
+| Hold at SS, func and shift, both grades | at least +7.0 ps (own target) | +26.7 ps | +26.7 ps | sign-off |
+| Hold at FF, func and shift, both grades | at least +7.0 ps (own target) | +2.2 ps | +8.06 ps (a scan input) | sign-off, hold report |
+| Repaired input `pair[3].u_store_a` `wdata_in[0]` | | hold +2.2 ps at FF, setup +387.6 ps at 909 ps | hold +23.7 ps at FF, setup +341.9 ps at 909 ps | stage timing, r22 |
+| Worst setup of each path group | within 1 ps of r20 | | 148 of 152 group worsts unchanged to 0.01 ps; the 4 others are the FF hold above | stage timing, r22 |
+| ECO changes | delay cells only; 0 removed, resized, moved | | 1 cell added, 0 removed, 0 resized, 0 moved, 2 nets routed again; 3 fill cells removed, 2 added | sign-off `[frozen]`, stage |
+| Clock insertion and skew | at most 350 ps and 80 ps | 279.7 / 42.8, 209.7 / 35.3, 171.2 / 31.4 ps at SS, TT, FF | the same | own clock report |
+| Scan | eight chains within 10% | 633 to 642 (1.4%), all shift | the same | own scan shift |
+| Hold buffers | | 889 | 890, the delay cell among them (r22 at 2d33679; r23 at 7f43794 read 889, before the report named the cell) | `make hold-report` |
+| SLVT share | at most 28% | 22.4% | 22.4% | own count |
+| Placed cells | | 33,912 of 4,972.3 um2 | 33,913 of 4,972.3 um2 | database and sign-off |
+| IR drop (estimate), 1.0 and 1.1 GHz | at most 3% | 1.39%, 1.52% | 1.39%, 1.52% | sign-off |
+| Power on the workload (estimate), 1.0 and 1.1 GHz | | 86.5 mW, 95.0 mW | 86.5 mW, 95.0 mW | sign-off |
+| Port arcs of the Liberty views | within 0.1 ps of release 1.3 | | within 0.011 ps (`scan_out[2]` at SS) | `make margin-views-ports` |
+| LEF | equal to release 1.0 | equal | equal | `rebuilt` |
+
+Release 1.2's figures, which releases 1.3 and 1.4 keep outside their changes:
 
 | Target | Specification | 1.0 GHz grade | 1.1 GHz grade | Source |
 |---|---|---|---|---|
@@ -58,25 +92,8 @@ Release 1.2's figures, which release 1.3 keeps outside the egress column (the se
 
 Power and IR drop are estimates, because the memories have typical-only abstract views and their power is
 their Liberty figure plus the specification's 4 mW per bank and 1.5 mW per store at 1.0 GHz, and 4.4 mW and
-1.65 mW at 1.1 GHz.
-
-Release 1.3 against release 1.2, at SS unless named; both databases built in run r20 and rebuilt and signed off
-in the release build r21 (`runs/r20_wraps_eco.rst`, `runs/r21_release_13.rst`):
-
-| Target | Release 1.2 (r19) | Release 1.3 (r20) | Source |
-|---|---|---|---|
-| Verdict with `--release` | `SIGNOFF PASS`, both grades (31 passed) | `SIGNOFF PASS`, both grades (32 passed, `[frozen]` among them) | sign-off, r21 |
-| Setup, 1.0 GHz and 1.1 GHz | +139.1 ps, +48.1 ps | +139.5 ps, +48.5 ps | sign-off |
-| Hold at SS and FF | +27.1 ps, +2.1 ps | +26.7 ps, +2.2 ps | sign-off |
-| ECO changes | | 98 cells added, 32 removed, 0 resized, 0 moved, 424 nets routed again | sign-off `[frozen]` |
-| Clock insertion and skew | 279.7 / 42.8, 209.7 / 35.3, 171.2 / 31.4 ps at SS, TT, FF | the same | own clock report |
-| Scan | eight chains of 633 to 634 | eight chains of 633 to 642 (1.4%), all shift | own scan shift |
-| Hold buffers | 888, 5 functional | 889, 6 functional (one at `entry_data[0][52]`) | `make hold-report` |
-| SLVT share | 22.4% | 22.4% | own count |
-| Placed cells | 33,846 of 4,963.7 um2 | 33,912 of 4,972.3 um2 | database and sign-off |
-| IR drop (estimate), 1.0 and 1.1 GHz | 1.39%, 1.52% | 1.39%, 1.52% | sign-off |
-| Power on the workload (estimate), 1.0 and 1.1 GHz | 86.5 mW, 95.0 mW | 86.5 mW, 95.0 mW | sign-off |
-| LEF | equal to release 1.0 | equal to release 1.0 | `rebuilt` |
+1.65 mW at 1.1 GHz. Release 1.3 (r20 against r19) added 98 cells and removed 32 in the egress column, routed 424
+nets again, and moved setup by +0.4 ps and hold at FF by +0.1 ps; `runs/r20_wraps_eco.rst` compares the two.
 
 Release 1.2 changed the flow and the constraints, not the design. Hold is repaired to targets measured per
 endpoint from each repair stage to the sign-off extraction (`make hold-stages`, `runs/r17_hold_stages.txt`),
@@ -89,18 +106,15 @@ each figure, and `runs/r18_area_recovery.rst` records the first build at the new
 
 Open items:
 
-- The sign-off's `rtl` check passes on the ECO's database only with one `[[retimed]]` entry, which release 1.2's
-  configurations do not need: release 1.2's synthesis cloned `u_tap_fetch.header_read_ptr` into an unnamed
-  flip-flop (`u_tap_fetch._6001_`), and on the ECO's database, unlike r19's, the check pairs neither and then
-  leaves 57 registers behind them unpaired. With the pointer listed, 37 of 16,403 compare points rest on the
-  check's random runs rather than a proof. `equiv` proves the ECO's database equal to the netlist of the patched
-  RTL without that entry, `[frozen]` shows every other cell and connection to be r19's, and `make wraps-rtl-check`
-  proves the egress gates of the patched netlist equal to the patched RTL by induction (798 points; `make
-  wraps-rtl-fault` shows it failing on one changed gate).
-- Hold at FF is +2.1 ps in both grades of release 1.2 and +2.2 ps in release 1.3, on one memory input, below the
-  ECO stage's 8 ps target. The stage
-  estimates a net that it changes from its placement, and a buffer on a scan link from the same flip-flop made
-  that estimate read the input as repaired. Every other endpoint is at 8.0 ps or more at FF.
+- The repaired input lost 45.7 ps of setup at SS (+387.6 to +341.9 ps at 909 ps), where the specification
+  expected 10 to 20 ps: the delay cell's own delay at SS and the 9.69 um detour to the nearest free site outside
+  the memory's halo. No path group's worst setup moves.
+- The sign-off's `rtl` check passes on the ECO databases (releases 1.3 and 1.4) only with one `[[retimed]]` entry,
+  which release 1.2's configurations do not need: release 1.2's synthesis cloned `u_tap_fetch.header_read_ptr` into
+  an unnamed flip-flop (`u_tap_fetch._6001_`), and on the ECO databases, unlike r19's, the check pairs neither and
+  then leaves 57 registers behind them unpaired. With the pointer listed, 37 of 16,403 compare points rest on the
+  check's random runs rather than a proof. `equiv` proves each ECO database equal to the netlist of the patched RTL
+  without that entry, and `[frozen]` shows every other cell and connection to be the start database's.
 - Three mutants survive: a lane pair's clock-gate enable stuck at 1, a clock gate's test enable inverted, and
   the egress buffer's ready output stuck at 1, which the egress never needs because it reserves a place for
   every beat. They change no port or memory pin, and the testbench is the released one. The specification
@@ -108,6 +122,9 @@ Open items:
 - The Liberty views carry no on-chip variation derates, so their setup arcs read smaller than the block's
   derated port paths. The integration notes give both.
 - The sign-off's DRC deck samples 36 of the die's 160 windows.
+- The reversed order of the views' derate lines was seen on the machine that rebuilt release 1.3, and with an
+  empty HOME on the machine where the fix was made; on the machine of r22 and r23, eleven processes in different
+  environments all wrote the committed order. The fix does not depend on that order.
 
 ## Tools
 
@@ -115,7 +132,8 @@ The project needs the tools of the ASAP7 chip machine: OpenROAD-flow-scripts (`$
 Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout, Python 3, and the installed sign-off command
 `signoff`, which is the project's sign-off. Only a `SIGNOFF PASS` from `signoff run signoff/mct.toml` signs
 the 1.0 GHz grade off, and only one from `signoff run signoff/mct_1100.toml` the 1.1 GHz grade; for release 1.3,
-`signoff/mct_wraps.toml` and `signoff/mct_1100_wraps.toml`. Where the command is at fault, `signoff/pending` says
+`signoff/mct_wraps.toml` and `signoff/mct_1100_wraps.toml`, and for release 1.4 `signoff/mct_margin.toml` and
+`signoff/mct_1100_margin.toml`. The project writes no copy of a check that the command makes. Where the command is at fault, `signoff/pending` says
 so in a row that starts with `tool:`, and names the project's own check that stands in; it holds no row now.
 
 ## Test
@@ -132,17 +150,18 @@ four-state reset simulation, takes the flow through global
 placement and scan stitching, holds that database to the floorplan and scan targets, and runs `signoff run
 --early` of both `signoff/mct.toml` and `signoff/mct_1100.toml` on it. It takes about ten minutes on 15 cores.
 
-`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO stage and the views, and the wraps
-ECO's database from that one. For release 1.2 it runs `signoff run signoff/mct.toml` into `build/signoff/mct` and
+`make signoff` rebuilds everything from a clean checkout to GDS, with the ECO stage and the views, the wraps
+ECO's database from that one, and the margin ECO's database from the wraps ECO's. For release 1.2 it runs `signoff run signoff/mct.toml` into `build/signoff/mct` and
 `signoff run signoff/mct_1100.toml` into `build/signoff/mct_1100` on r19's database. Then, for each grade at its
 period, it runs the project's own checks (scan shift through every chain, clock insertion and skew at every
 corner, accumulate-loop slack per lane at SS and FF, the SLVT share) into `build/own/GRADE` and the check of the
 Liberty view against that grade's port paths, and then the timing reports of each grade, the hand-off folder and
 the four-state reset simulation. It does the same for release 1.3 with `signoff/mct_wraps.toml` and
 `signoff/mct_1100_wraps.toml` on the ECO's database, its views in `build/flow/views_wraps` and its hand-off folder
-`build/flow/handoff_wraps`, and adds the proof of the egress gates (`make wraps-rtl-check`) and its fault run.
-Every step runs, and the target fails if any verdict or check failed. It takes about two hours on 15
-cores. `make signoff-record` and `make signoff-release` pass `--record` or `--release` to every sign-off run.
+`build/flow/handoff_wraps`, and for release 1.4 with `signoff/mct_margin.toml` and `signoff/mct_1100_margin.toml`
+on the margin database, its views in `build/flow/views_margin`, the comparison of their port arcs with
+`views/wraps/` and its hand-off folder `build/flow/handoff_margin`. Every step runs, and the target fails if any
+verdict or check failed. It takes about two and a half hours on 15 cores. `make signoff-record` and `make signoff-release` pass `--record` or `--release` to every sign-off run.
 
 The flow closes the 1.1 GHz grade's period, 909 ps, which `flow/config.mk` sets as `CORE_CLK_PERIOD_PS`; each
 sign-off configuration sets its own period for the same constraints.
@@ -157,10 +176,12 @@ sign-off configuration sets its own period for the same constraints.
 | `tests/` | Generated cases and the faults that show the project's own checks failing |
 | `flow/` | ORFS settings, constraints by mode, and the Tcl stages after synthesis |
 | `eco/wraps/` | Release 1.3's change as an ECO on r19's database: patches of the RTL, model and testbench, regenerated cases, the cone comparison, the edit and repair stages and the ECO's design description |
+| `eco/margin/` | Release 1.4's hold margin ECO on r20's database: correlation with the sign-off, timing, repair, routing and extraction stages |
 | `scripts/` | Test command, the project's own checks and the timing reports |
 | `signoff/` | Sign-off configuration, locked limits and the list of open items |
 | `views/` | LEF, one set of Liberty views at SS, TT and FF for both grades, and the resolved SDC (`mct_func.sdc` at 1000 ps, `mct_1100_func.sdc` at 909 ps, `mct_shift.sdc`), built by `make views` |
 | `views/wraps/` | The same views of release 1.3's database (`mct_wraps_func.sdc`, `mct_1100_wraps_func.sdc`), built by `make wraps-views`; its LEF equals `views/mct.lef` |
+| `views/margin/` | The same views of release 1.4's database (`mct_margin_func.sdc`, `mct_1100_margin_func.sdc`), built by `make margin-views`; its LEF equals `views/mct.lef` |
 | `doc/` | Specification, interface, design review, integration notes and release notes |
 | `runs/` | Run table, run records, layout picture and report excerpts |
 
@@ -176,7 +197,10 @@ sign-off configuration sets its own period for the same constraints.
 | `make own-checks`, `make views-check` | For every grade, or one with `GRADE=mct` or `GRADE=mct_1100` |
 | `make wraps` | The wraps ECO: the patched copy of the sources, its synthesis, the gates that differ from r19, and the edit and repair stages on r19's database, into `build/flow/wraps.odb` and its GDS |
 | `make wraps-views` | Views of the ECO's database into `build/flow/views_wraps/`, the same files as `views/wraps/` and `views/mct.lef` |
-| `make wraps-rtl-check`, `make wraps-rtl-fault` | Proof of the patched netlist's egress gates against the patched RTL, and the same proof failing on one changed gate |
+| `make margin` | The margin ECO: the sign-off's slack of r20's database, the correlation, up to three rounds of delay cells, routing of the split nets and extraction, into `build/flow/margin.odb` and its GDS |
+| `make margin-views`, `make margin-views-ports` | Views of the margin database into `build/flow/views_margin/`, the same files as `views/margin/` and `views/mct.lef`; the comparison of their port arcs with `views/wraps/` within 0.1 ps |
+| `make margin-correlation-fault` | The margin stage's correlation failing on tables that disagree, as it must |
+| `make views-repeat VIEWS_REPEAT=eco`, `wraps` or `margin` | A release's views written five times in separate processes and environments, compared byte for byte with each other and the committed views |
 | `make reports` | Worst paths of every path group per mode and corner, the accumulate-loop table and the hold report, per grade into `build/reports/GRADE/`, or one with `GRADE=` |
 | `make handoff` | Hand-off folder `build/flow/handoff/` for both grades: GDS, LEF, Liberty, netlist, SPEF per corner, both grades' SDC, and per grade the timing reports, sign-off report, power and IR, with a manifest |
 | `make endpoints` | Setup slack of every endpoint at SS, counted below 0, 25, 50 and 91 ps, with the worst path of each group |
