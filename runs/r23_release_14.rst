@@ -67,8 +67,9 @@ for byte. On the main build of this machine (run r22's):
    views-repeat margin: PASS 7 files, 5 copies each
 
 Each of the three covers the LEF, the functional SDC of both grades, the shift SDC and the Liberty views at SS,
-TT and FF. The script fails on the reversed file of the failed rebuild (the fault run of
-``tests/faults/own_scripts.sh``, which CI runs), naming line 1205.
+TT and FF. The script fails on a copy of release 1.3's shift view with the two memories' derate lines in the order of
+the failed rebuild (the fault run of ``tests/faults/own_scripts.sh``, which CI runs), naming line 1208, the
+failed rebuild's line 1205 below the three-line header.
 
 Other generated files
 ~~~~~~~~~~~~~~~~~~~~~
