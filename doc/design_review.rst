@@ -51,9 +51,10 @@ the hold margin ECO of release 1.4 on release 1.3's routed database.
      - Both streams could transfer after ``core_rst_n`` fell and before the internal reset acted. An egress
        buffer stalled behind a closed clock gate never saw the synchronous reset and sent its old beat again.
      - high
-     - ``in_tready`` and ``out_tvalid`` are gated by the internal reset, and the internal reset is ORed into every
-       clock-gate enable. Beats before the internal reset belong to abandoned packets (S3), and the assertion
-       is synchronous (S1).
+     - ``in_tready`` and ``out_tvalid`` are gated by the internal reset, and the internal reset is ORed into the
+       enables of the lane-pair and configuration clock gates, while the stream buffers' flow-control registers
+       stay on the ungated clock (G5). Beats before the internal reset belong to abandoned packets (S3), and the
+       assertion is synchronous (S1).
      - Bench run reset, in every phase with a transfer in the first cycle after reset
    * - R6
      - A CONFIG of a different shape into the idle bank reloaded the descriptor registers while a DATA packet

@@ -172,7 +172,7 @@ Bank word layout
    * - Words
      - Contents
    * - 0
-     - Descriptor: N in bits 5:0, B in bits 12:8, step count S in bits 22:16.
+     - Descriptor: N in bits 5:0, B in bits 12:8, step count S in bits 22:16. Other bits are ignored.
    * - 1 to 24
      - Step headers, four a word. Step ``h`` is in word ``1 + h div 4`` at bits ``32 x (h mod 4) + 31`` down
        to ``32 x (h mod 4)``.
@@ -200,7 +200,7 @@ Bank word layout
      - Signed 16-bit offset, in units of 2^-14.
    * - 31:28
      - reserved
-     -
+     - Ignored.
 
 .. list-table:: Tap (21 bits)
    :header-rows: 1
@@ -261,6 +261,8 @@ order of steps gives correct results.
 Malformed packets
 -----------------
 
+Each malformed packet adds 1 to the counter in the last column, whatever its length.
+
 .. list-table::
    :header-rows: 1
 
@@ -297,10 +299,11 @@ Malformed packets
 Status packet
 -------------
 
-A STATUS request takes a snapshot of every field but ``wrap`` when the decoder accepts its header. Its status packet joins the
-same queue as the groups and leaves after the RESULT of every earlier DATA packet. The sticky wrap flag is read
-when the status packet leaves, after the wrap bits of all those groups have been merged into it, and before
-any later group's bit is merged.
+A STATUS request takes a snapshot of every field but ``wrap`` when the decoder accepts its header, so it
+includes the effect of every ingress packet before the request. Its status packet joins the same queue as the
+groups and leaves after the RESULT of every earlier DATA packet. The sticky wrap flag is read when the status
+packet leaves, after the wrap bits of all those groups have been merged into it, and before any later group's
+bit is merged.
 
 .. list-table::
    :header-rows: 1
@@ -435,4 +438,5 @@ Scan
 In shift mode ``scan_en`` is 1 and ``core_clk`` runs at 100 MHz. Eight chains run from ``scan_in[k]`` to
 ``scan_out[k]``. Every register is on a chain except the two flip-flops of the reset synchroniser. The scan
 flip-flops have an inverting output, so each chain passes data inverted or not according to its count of
-inverting stages, which the chain order file of the layout gives. The macros are not on the chains.
+inverting stages, which the chain order file of the layout gives. The macros are not on the chains. Shift
+leaves every register undefined, so reset the block before functional operation.
